@@ -1,0 +1,506 @@
+Kerrera-BMRX interface specification
+====================================
+
+Kerrera-BMRX (level and top module ``bmrx``) is the burst-mode receive
+front end of one receive port. This document gives what is seen at its
+ports and registers, fully enough to verify the block from. The
+processing that produces the east-port data is defined in the plan,
+sections "Detection", "Gain" and "Replay and output", and the reference
+model in ``model/`` follows those sections.
+
+Ports
+-----
+
+All ports are on the north edge except the converter and equalizer
+buses. Samples are signed two's complement. A data word holds 32
+samples packed as ``data[64*c + 8*k +: 8]``, where ``c`` is the
+component (0 XI, 1 XQ, 2 YI, 3 YQ) and ``k`` the sample phase (0 is the
+oldest sample).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz (888.9 ps)
+   * - clk_sched
+     - in
+     - 1
+     -
+     - scheduler clock, 250 MHz
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - rst_sched_n
+     - in
+     - 1
+     - async
+     - scheduler-side reset, active low
+   * - rst_apb_n
+     - in
+     - 1
+     - async
+     - APB-side reset, active low
+   * - conv_data
+     - in
+     - 256
+     - clk_core
+     - converter word, 8 samples of each component
+   * - conv_valid
+     - in
+     - 1
+     - clk_core
+     - converter word valid; a word with conv_valid low is taken as 32 zero samples
+   * - eq_data
+     - out
+     - 256
+     - clk_core
+     - gain-corrected word, 0 when eq_valid is low
+   * - eq_valid
+     - out
+     - 1
+     - clk_core
+     - high for every word of a burst, from the onset word to the end word
+   * - eq_onset_phase
+     - out
+     - 5
+     - clk_core
+     - onset position in the onset word, in quarter samples (4 * phase + quarter); held for every word of the burst, 0 otherwise
+   * - eq_burst_start
+     - out
+     - 1
+     - clk_core
+     - high on the onset word only
+   * - eq_burst_end
+     - out
+     - 1
+     - clk_core
+     - high on the end word only
+   * - eq_source_id
+     - out
+     - 8
+     - clk_core
+     - source ID of the slot; held for every word of the burst, 0 otherwise
+   * - sd_data
+     - in
+     - 32
+     - clk_sched
+     - slot descriptor
+   * - sd_valid
+     - in
+     - 1
+     - clk_sched
+     - descriptor valid
+   * - sd_ready
+     - out
+     - 1
+     - clk_sched
+     - descriptor FIFO can take a descriptor
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB4 control
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address; bits [1:0] are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_pstrb
+     - in
+     - 4
+     - pclk
+     - byte strobes
+   * - apb_pprot
+     - in
+     - 3
+     - pclk
+     - protection type, not used by the block
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data, 0 for a write or an error
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - transfer complete
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - transfer error, valid with apb_pready
+   * - scan_mode
+     - in
+     - 1
+     -
+     - test mode: scan_clk replaces every functional clock, reset synchronizers are bypassed
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - scan chain outputs, tied low in the RTL and driven by the chains after stitching
+
+Every output is driven by a register, so no output depends combinationally
+on an input.
+
+Slot timer and input words
+--------------------------
+
+The slot timer is a 16-bit counter in the clk_core domain that counts
+every cycle and wraps. rst_core_n passes through a two-flop synchronizer.
+Let ``k`` be the first rising edge of clk_core at which rst_core_n is
+sampled high. The timer is cleared at edge ``k+1`` and reads 0 in the
+cycle between edges ``k+1`` and ``k+2``.
+
+The input word of timer cycle ``t`` is the value on conv_data and
+conv_valid in the cycle in which the timer holds ``t``, that is, the
+value sampled at the rising edge that ends that cycle. Word indices in
+this document and in the plan are timer cycles (taken without wrap in
+the reference model).
+
+For 256 cycles after the core leaves reset, the block clears the source
+cache. Descriptors wait in the FIFO during that time, and an APB access
+to the cache waits.
+
+Slot descriptors
+----------------
+
+A descriptor is taken from sd_data in every clk_sched cycle in which
+sd_valid and sd_ready are both high at the rising edge. The FIFO holds
+four descriptors. sd_ready is low when the FIFO is full, and while either
+the scheduler side or the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:24]
+     - LEN
+     - slot length in units of 16 cycles; 0 means the descriptor is dropped
+   * - [23:8]
+     - START
+     - timer value of the first word of the slot
+   * - [7:0]
+     - SRC
+     - source ID
+
+The slot holds the words of timer cycles ``START`` to
+``END - 1``, with ``END = START + 16 * LEN``. The core keeps one current
+slot and one next slot. It takes the head of the FIFO into the next slot
+whenever that holder is empty and the cache clear is done. A descriptor
+whose START has already been reached when it is taken (the timer minus
+START, modulo 2^16, is below 2^15) is dropped and counted in
+LATE_DROPS. A descriptor with LEN of 0 is dropped and counted in
+LATE_DROPS too. START must therefore lie less than 2^15 cycles ahead
+of the timer when the descriptor is taken.
+
+The next slot wakes at its wake word
+
+``W = max(START - WAKE_LEAD, END_prev + WAKE_GAP)``
+
+where ``END_prev`` is the end of the previous slot (no term when there
+was none since reset) and ``WAKE_GAP`` is 24 cycles. At the wake the slot
+becomes the current one, its source's cache entry is read as the seed,
+and the detection interval of the slot runs from word ``W`` to word
+``END - 1``. The wake gap covers the previous slot's onset decision,
+its cache write-back and the seed read, so the seed of a slot always
+sees the write-back of the slot before it.
+
+Registers
+---------
+
+Registers are 32 bits wide and are accessed by APB4 at word addresses.
+Every access crosses into the clk_core domain and completes after the
+core has performed it, so apb_pready rises at the earliest in the fourth
+pclk cycle of the access phase. Unused bits read as 0 and ignore writes.
+Writes honour apb_pstrb byte by byte. apb_pprot is ignored.
+
+An access completes with apb_pslverr high, and changes nothing, when:
+
+- the address is not in the table below;
+- it writes a read-only register (the ID, STATUS, TIMER, COUNTERS and
+  CACHE_RDATA registers);
+- it writes REPLAY_DELAY with a value outside D_MIN to 250;
+- the core, or the APB crossing's core half, is in reset when the
+  access starts or before it completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - [31:0]
+     - 0x424D5258
+     - block identifier
+   * - 0x004
+     - REPLAY_DELAY
+     - RW
+     - [7:0] D, [23:16] D_ACTIVE (RO)
+     - D = 128
+     - replay delay D in cycles, D_MIN to 250; D_ACTIVE is the delay in use
+   * - 0x008
+     - WAKE_LEAD
+     - RW
+     - [7:0]
+     - 48
+     - cycles between the wake and the slot start
+   * - 0x00C
+     - DET_CFG
+     - RW
+     - [3:0] THR_SHIFT, [6:4] FLOOR_MARGIN, [15:8] QUIET
+     - 2, 2, 4
+     - threshold shift, floor margin and quiet time in words (0: the burst ends only at the slot end)
+   * - 0x010
+     - FLOOR
+     - RW
+     - [23:0]
+     - 0x000400
+     - noise floor as the energy of 16 samples; a write sets it, a read gives the value in use
+   * - 0x014
+     - GAIN_TARGET
+     - RW
+     - [19:0]
+     - 0x20000
+     - target power of one corrected output word (sum of its 32 squared samples)
+   * - 0x018
+     - LOOP_CFG
+     - RW
+     - [2:0] SETTLE, [6:4] DEADBAND, [15:8] DEFAULT_GAIN
+     - 2, 2, 0x68
+     - steps before the onset code is fixed, deadband shift, gain code for an invalid cache entry
+   * - 0x020
+     - STATUS
+     - RO
+     - [0] SLOT_ACTIVE, [1] NEXT_VALID, [2] BURST_IN_FLIGHT, [3] CACHE_CLEARING, [6:4] FIFO_LEVEL
+     - 0
+     - state of the schedule and data path
+   * - 0x024
+     - TIMER
+     - RO
+     - [15:0]
+     - 0
+     - slot timer, sampled when the core performs the read
+   * - 0x028
+     - COUNTERS
+     - RO
+     - [15:0] BURSTS, [23:16] LATE_DROPS, [31:24] MISSED
+     - 0
+     - bursts detected, descriptors dropped, slots that ended without an onset; each saturates
+   * - 0x030
+     - CACHE_ADDR
+     - RW
+     - [7:0]
+     - 0
+     - source ID of the cache entry for CACHE_CMD
+   * - 0x034
+     - CACHE_WDATA_LO
+     - RW
+     - [31:0]
+     - 0
+     - bits [31:0] of the entry to be written
+   * - 0x038
+     - CACHE_WDATA_HI
+     - RW
+     - [31:0]
+     - 0
+     - bits [63:32] of the entry to be written
+   * - 0x03C
+     - CACHE_CMD
+     - WO, reads 0
+     - [1:0]
+     - 0
+     - 1 reads the entry at CACHE_ADDR into CACHE_RDATA, 2 writes {CACHE_WDATA_HI, CACHE_WDATA_LO} to it, 0 and 3 do nothing
+   * - 0x040
+     - CACHE_RDATA_LO
+     - RO
+     - [31:0]
+     - 0
+     - bits [31:0] of the last entry read
+   * - 0x044
+     - CACHE_RDATA_HI
+     - RO
+     - [31:0]
+     - 0
+     - bits [63:32] of the last entry read
+
+D_MIN is 96 with three detector windows (``88 + Lmax / 8``, see the plan,
+section "Replay and output"). A new D is accepted at once and read back
+from D, but the replay buffer takes it into D_ACTIVE only in a cycle in
+which no burst is between its onset decision and the read of its end
+word. No word of a burst is therefore skipped or sent twice.
+
+An APB write to a configuration register takes effect in the cycle after
+the core performs it. DET_CFG, FLOOR, WAKE_LEAD and LOOP_CFG are read by
+the slot at its wake, and a write during a slot takes effect at the next
+wake. The exception is FLOOR, which the detector also updates at a slot
+start (see the plan, section "Detection"); an APB write to FLOOR in the
+same cycle as that update wins. GAIN_TARGET is read by the gain loop at
+each step.
+
+A CACHE_CMD access completes after the cache operation is done, so a
+CACHE_CMD read followed by reads of CACHE_RDATA gives the entry.
+
+Cache entry
+-----------
+
+The cache holds one 64-bit entry for each of the 256 source IDs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - GAIN
+     - gain code of the last burst: exponent [7:4], mantissa [3:0]
+   * - [23:8]
+     - POWER
+     - received power R of the last burst, mean power per sample
+   * - [28:24]
+     - PHASE
+     - onset phase of the last burst
+   * - [32]
+     - VALID
+     - the entry holds a burst's result
+   * - others
+     - 0
+     - reserved, written as 0 by the block
+
+Every entry reads 0 after the clear that follows a core reset. At the
+end of a slot with a burst the block writes the entry with VALID set
+(the write-back). At the end of a slot without an onset it writes the
+whole entry as 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB cache write and a write-back to the same source
+     - The cache port serves the cache clear first, then the write-back or
+       clear of a slot, then a seed read, then APB. In the same cycle the
+       write-back is done first and the APB write second, so the APB
+       entry remains. Otherwise the later write remains.
+   * - APB cache read and a write-back to the same source
+     - The read returns the entry as it is when the port serves it, after
+       a write-back that is requested in the same cycle.
+   * - APB cache access and a seed read of the same source
+     - The seed read is served first. An APB write served before the seed
+       read is seen by the seed.
+   * - Seed read and the previous slot's write-back to the same source
+     - The seed sees the write-back, because the wake gap orders them.
+   * - Two slots of one source closer than D plus the wake lead
+     - The second slot's seed is the first slot's write-back. The bursts
+       leave the buffer each with its own codes (plan, section "Gain").
+   * - APB write of a configuration register during a slot
+     - Taken at the next wake, except GAIN_TARGET, which the next loop
+       step uses.
+   * - APB write of D during a burst
+     - Accepted and read back at once. D_ACTIVE changes only when no
+       burst is in the buffer.
+   * - Descriptor FIFO full
+     - sd_ready is low; the scheduler holds the descriptor.
+   * - Descriptor FIFO empty at a slot end
+     - No next slot; the detect and replay regions close once their
+       pipelines have drained and no burst is in the buffer.
+   * - A descriptor that arrives late
+     - Dropped and counted in LATE_DROPS.
+
+Resets
+------
+
+Each reset input is sampled by a two-flop synchronizer in every clock
+domain that it reaches, and every register is reset synchronously from
+that synchronizer. A reset input is therefore seen in all of its domains
+on both edges through registers, and no register changes asynchronously
+in a domain that keeps running. In scan_mode the synchronizers are
+bypassed and the reset inputs drive the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains reached
+     - Effect
+     - Minimum length
+   * - rst_core_n
+     - clk_core, clk_sched, pclk
+     - All core logic, with the descriptor FIFO (both halves) and the APB
+       crossing (both halves). Queued descriptors, the current and the
+       next slot and every burst in flight are dropped. Registers return
+       to their reset values, the timer restarts at 0 and the cache is
+       cleared after the release. sd_ready is low and every APB access
+       ends with PSLVERR while it lasts.
+     - 40 ns
+   * - rst_sched_n
+     - clk_sched, clk_core
+     - The descriptor FIFO (both halves). Queued descriptors are dropped.
+       The current and the next slot are kept. sd_ready is low while it
+       lasts.
+     - 16 ns
+   * - rst_apb_n
+     - pclk, clk_core
+     - The APB crossing (both halves). An access in progress is
+       abandoned. apb_pready and apb_pslverr are low while it lasts;
+       core registers keep their values.
+     - 40 ns
+
+A minimum length is three periods of the slowest clock that the reset
+reaches, rounded up, so that every synchronizer samples it on at least
+two edges and both halves of each crossing are in reset together for at
+least two cycles of each clock. Every regional clock gate is held open
+while the core is in reset, so every gated register takes the
+synchronous reset.
+
+The first descriptor and APB access after a release are accepted in the
+first cycle after the synchronizer of that port's own domain has
+released.

@@ -1,0 +1,467 @@
+Kerrera-BMRX plan
+=================
+
+Kerrera-BMRX is the burst-mode receive front end of one port of a
+coherent optical-switching DSP. Every clk_core cycle it takes one word of
+32 samples (8 sample phases of XI, XQ, YI and YQ, 8 bits each) from the
+converter interface on the west edge, finds the onset of each burst,
+corrects its gain, and hands the samples to the equalizer on the east
+edge at the same rate, without stall. Eight copies of the block sit on
+the die. It is built in ASAP7 at 1.125 GHz as one flat level, ``bmrx``.
+
+Ports, registers, the slot descriptor, the cache entry and the resets are
+given in the interface specification. This document defines the
+processing, the microarchitecture, the clocks and the floorplan.
+
+Notation
+--------
+
+Word ``n`` is the input word of timer cycle ``n``. Sample ``s = 8n + k``
+is phase ``k`` of word ``n``. All arithmetic below is on unbounded
+integers unless a width is given, and ``>>`` on a negative number rounds
+toward minus infinity.
+
+.. list-table:: Main parameters
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - NUM_WINDOWS
+     - 3 (2 to 4)
+     - number of detector window lengths
+   * - L
+     - 16, 32, 64, 128
+     - window lengths in samples, the first NUM_WINDOWS of them
+   * - Lmax
+     - 64
+     - the longest window in use
+   * - WAKE_GAP
+     - 24 cycles
+     - least time from a slot end to the next wake
+   * - LOOP_OFFSET
+     - 4 words
+     - from the onset decision word to the first loop word
+   * - D_MIN
+     - ``88 + Lmax/8`` = 96
+     - least replay delay
+   * - LAT
+     - 7 cycles
+     - fixed latency of the path from west port to east port, beside D
+
+Power estimator
+---------------
+
+The power of sample ``s`` is
+
+``p[s] = XI[s]^2 + XQ[s]^2 + YI[s]^2 + YQ[s]^2``
+
+(17 bits, at most 65,536), and the power of word ``n`` is
+``P[n] = p[8n] + ... + p[8n+7]`` (20 bits). A word with conv_valid low
+has zero samples.
+
+Detection
+---------
+
+Detection runs over the detection interval of the current slot, from its
+wake word ``W`` to its last word ``END - 1``. The window history is
+cleared at each wake, so samples before ``8W`` count as zero power.
+For each window length ``L`` and sample ``s`` of the interval the window
+energy is
+
+``E_L[s] = p[s-L+1] + ... + p[s]`` (24 bits)
+
+with ``p`` taken as 0 before sample ``8W``.
+
+Thresholds are fixed at the wake from the registers and the seed (section
+"Gain"): the floor ``F`` (FLOOR register), the floor margin ``M``
+(FLOOR_MARGIN), the threshold shift ``H`` (THR_SHIFT) and the source's
+cached power ``R`` (0 when the entry is not valid). Sample ``s`` is
+above threshold in window ``L`` when
+
+``E_L[s] > F * (L/16) * 2^M``  and  ``E_L[s] > (R * L) >> H``
+
+and ``det[s]`` is true when it is above threshold in any window. A word
+is present when ``det`` is true for at least one of its samples.
+
+Onset decision
+~~~~~~~~~~~~~~
+
+The detection sample ``s_d`` is the first sample of the interval with
+``det[s_d]`` true. A slot has at most one burst, so no detection follows
+in the same slot once ``s_d`` is found.
+
+The onset is placed by constant fraction on the shortest window. With
+``e[s] = E_16[s] - F`` (signed), the half-value test of sample ``s`` is
+
+``h[s] = (2 * e[s] >= e[s+16])``
+
+The crossing sample ``c`` is the last sample of the search range
+``max(s_d - Lmax, 8W + 1) <= c <= min(s_d + 16, 8*END - 17)`` at which
+``h[c]`` is true and ``h[c-1]`` is false. When there is none, ``c = s_d``.
+The quarter count ``q`` is the number of ``i`` in {1, 2, 3} with
+
+``4 * (2*e[c] - e[c+16]) >= i * (2*e[c] - 2*e[c-1])``
+
+and the onset position in quarter samples is
+
+``O = 4 * (c - 7) - q``
+
+so a step in power at sample ``s0`` gives ``O = 4 * s0``. When ``O`` is
+below ``32 * W`` it is set to ``32 * W``. The onset word is
+``n_on = O >> 5`` and the onset phase is ``O & 31``. The decision word is
+``n_D = (s_d >> 3) + 4``, the last word whose samples the placement can
+use. Note that the search range starts one longest window before the
+detection, so a weak burst that only the longest window finds is still
+placed at its rising edge, not at the detection.
+
+Burst end
+~~~~~~~~~
+
+A word after the word of ``s_d`` is quiet when it is not present. With
+QUIET ``Q`` above 0, the end word ``n_end`` is the word in which ``Q``
+consecutive quiet words are first complete. When that does not happen
+before the slot ends, or ``Q`` is 0, ``n_end = END - 1``. Quiet words
+before ``n_end`` stay part of the burst.
+
+Noise floor
+~~~~~~~~~~~
+
+At the slot start, the floor is measured when the wake lead held a full
+longest window, ``START - W >= Lmax/8``, and no sample of words ``W`` to
+``START - 1`` had ``det`` true. Then
+
+``F_new = E_Lmax[8*START - 1] >> log2(Lmax/16)``
+
+replaces FLOOR from the next slot on (the current slot keeps the floor it
+was woken with). Otherwise the last floor is kept. Its first value comes
+from APB.
+
+Gain
+----
+
+A gain code ``g`` has exponent ``x = g[7:4]`` and mantissa
+``m = g[3:0]``, and stands for the gain ``m * 2^x / 2^9``.
+
+Seed
+~~~~
+
+At the wake the source's cache entry is read. When VALID is set the seed
+code is its GAIN and ``R`` is its POWER. Otherwise the seed code is
+DEFAULT_GAIN and ``R`` is 0.
+
+Loop
+~~~~
+
+The loop runs on the live stream, so the onset samples can leave with the
+converged gain. Its code ``c_0`` is the seed. Interval ``j``
+(``j >= 0``) holds the words ``n_D + 4 + 8j`` to ``n_D + 4 + 8j + 7``. An
+interval is evaluated when all eight of its words are present and none
+lies after ``n_end``. Then, with ``S`` the sum of ``P`` over its words,
+``T8 = GAIN_TARGET * 8``, ``B = T8 >> DEADBAND`` and
+
+``V = S * m^2 * 2^(2x)``
+
+the next code ``c_{j+1}`` is ``c_j`` stepped down when
+``V > (T8 + B) * 2^18``, stepped up when ``V < (T8 - B) * 2^18``, and
+``c_j`` otherwise. An interval that is not evaluated gives
+``c_{j+1} = c_j``. This is the power that the apply units will give those
+samples, compared with the target, because the corrected power equals
+``P`` times the square of the gain.
+
+.. list-table:: Code steps
+   :header-rows: 1
+
+   * - Step
+     - Condition
+     - New code
+   * - up
+     - ``m < 15``
+     - ``(x, m + 1)``
+   * - up
+     - ``m = 15``, ``x < 15``
+     - ``(x + 1, 8)``
+   * - up
+     - ``m = 15``, ``x = 15``
+     - unchanged
+   * - down
+     - ``m > 8``
+     - ``(x, m - 1)``
+   * - down
+     - ``m <= 8``, ``x > 0``
+     - ``(x - 1, 15)``
+   * - down
+     - ``m <= 8``, ``x = 0``, ``m > 0``
+     - ``(0, m - 1)``
+   * - down
+     - ``m = 0``, ``x = 0``
+     - unchanged
+
+The loop evaluates one interval every eight cycles and reaches its new
+code within eight cycles of the interval's last word. It evaluates no
+interval after the burst end, so quiet words and dark guards never move
+it.
+
+Apply code
+~~~~~~~~~~
+
+With ``K`` = SETTLE, word ``n`` of the burst (``n_on <= n <= n_end``)
+leaves with the code ``c_{max(K, j(n))}``, where
+``j(n) = (n - n_D - 4) >> 3`` for ``n >= n_D + 4``, and -1 before.
+The words from the onset to the end of interval ``K - 1`` therefore all
+leave with the code reached after ``K`` steps. The codes travel beside
+the samples in a queue keyed by the buffer's write address, so each burst
+leaves with its own codes even when the loop already serves the next.
+
+Write-back
+~~~~~~~~~~
+
+At the end of a slot with a burst, the cache entry of its source is
+written with VALID set, GAIN ``c_{j(n_end) + 1}`` (the seed when
+``n_end < n_D + 4``), PHASE the onset phase, and POWER
+``min(S_last >> 6, 65535)``, where ``S_last`` is the ``S`` of the last
+evaluated interval. When no interval was evaluated, POWER is the seed's
+``R``. At the end of a slot without an onset the entry is written as 0,
+so a source whose power has dropped falls back to the floor-only test
+and DEFAULT_GAIN.
+
+Apply units
+~~~~~~~~~~~
+
+Each of the 32 apply units scales one sample ``a`` by its code:
+
+``y = clamp((a * m * 2^x + 2^8) >> 9, -128, 127)``
+
+computed as a shift-and-add of ``a`` by the mantissa bits, a shift by
+the exponent, rounding and saturation.
+
+Replay and output
+-----------------
+
+The replay buffer is a circular delay line of 256 entries of 256 bits.
+While the replay region runs, the word on the transport stage is written
+every cycle at the write address, which then increments, and the word at
+write address minus D_ACTIVE is read. Word ``n`` leaves the east port
+``D + LAT`` cycles after its timer cycle, that is, eq_data shows it in
+the cycle in which the timer holds ``n + D + LAT``.
+
+The east port shows words ``n_on`` to ``n_end`` of each burst with
+eq_valid high, the onset word with eq_burst_start and the onset phase,
+the end word with eq_burst_end, and the slot's source ID on every word.
+All other cycles show eq_valid low and every other east output at 0.
+
+D_MIN follows from the latest time at which everything about a word is
+known. The onset is decided at the end of word ``n_D``, at most
+``Lmax/8 + 5`` words after the onset word. The apply code of the onset
+word is known after ``K`` loop steps, at most 8 words each, from word
+``n_D + 4``: at most ``4 + 8 * 7 + 8`` words after ``n_D`` with the
+largest SETTLE. Twelve more cycles cover the detector and loop pipelines,
+the marker and code queues and the wake of the gain and output regions.
+That gives ``Lmax/8 + 5 + 68 + 12 = 88 + Lmax/8 - 3``, rounded up to
+``88 + Lmax/8`` (96 for three windows).
+
+Microarchitecture
+-----------------
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Region
+     - Contents
+   * - bmrx
+     - all
+     - top: clock muxes, reset synchronizers, regional clock gates, units
+   * - bmrx_input_stage
+     - detect
+     - conv_ registers, word tags, transport register
+   * - bmrx_power
+     - detect
+     - 32 squarers and 8 adder trees, ``p`` and ``P``
+   * - bmrx_detector
+     - detect
+     - prefix sums, window energies, threshold compares, half-value and quarter tests, onset search, quiet count, floor measurement, marker pushes
+   * - bmrx_gain_loop
+     - gain
+     - seed load, interval sums, corrected-power compare, code steps, code queue pushes, write-back request
+   * - bmrx_replay
+     - replay
+     - write and read addresses, D_ACTIVE, marker queue, eight bmrx_regfile_128x64
+   * - bmrx_code_queue
+     - gain
+     - apply codes keyed by write address
+   * - bmrx_apply, bmrx_apply_unit
+     - gain
+     - 32 apply units, two pipeline stages
+   * - bmrx_output
+     - output
+     - eq_ registers
+   * - bmrx_sched
+     - ungated
+     - slot timer, current and next slot, wake, word tags, gate enables
+   * - bmrx_desc_fifo
+     - sched / ungated
+     - descriptor FIFO, Gray pointers
+   * - bmrx_apb
+     - pclk / ungated
+     - APB4 slave and the request and acknowledge toggles
+   * - bmrx_regs
+     - ungated
+     - register file
+   * - bmrx_cache
+     - ungated
+     - cache port, arbiter, clear walk, bmrx_sram_256x64
+   * - bmrx_sync, bmrx_reset_sync, bmrx_clock_mux, bmrx_clock_gate, bmrx_sram_256x64, bmrx_regfile_128x64
+     -
+     - wrappers of synchronizers, clock cells and memories
+
+Pipeline
+~~~~~~~~
+
+Word ``n`` is on the west port in cycle ``n``, in the conv_ registers in
+cycle ``n+1`` and on the transport register in cycle ``n+2``, where it is
+written into the buffer at the end of the cycle. It is read in cycle
+``n+2+D``, lands in the read-data registers beside the macros in cycle
+``n+4+D``, passes the two apply stages and is in the eq_ registers in
+cycle ``n+7+D``, so LAT is 7.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Each signal is driven by a register of the unit that drives it, unless
+the table says otherwise.
+
+.. list-table:: Schedule to input stage and detector
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - tag_wake, tag_start, tag_last, tag_in
+     - 1 each
+     - in timer cycle ``t`` (beside the word of that cycle): ``t = W``, ``t = START``, ``t = END - 1``, ``W <= t <= END - 1``
+   * - slot_src, slot_seed_code, slot_seed_power, slot_seed_valid
+     - 8, 8, 16, 1
+     - the current slot's source and seed, stable from the cycle of tag_wake to the next wake
+   * - cfg_floor, cfg_floor_margin, cfg_thr_shift, cfg_quiet
+     - 24, 3, 4, 8
+     - register values latched at the wake, stable like the seed
+   * - cfg_settle, cfg_deadband, cfg_target
+     - 3, 3, 20
+     - SETTLE and DEADBAND latched at the wake; GAIN_TARGET live
+
+.. list-table:: Detector and gain loop to schedule and cache
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - onset_q
+     - 1
+     - the onset register: high for one cycle after the onset decision; drives the gain and output gate enables
+   * - front_busy
+     - 1
+     - a decision, loop interval or write-back of a slot is still pending
+   * - floor_update, floor_value
+     - 1, 24
+     - a measured floor for FLOOR
+   * - wb_req, wb_src, wb_entry
+     - 1, 8, 64
+     - one-cycle request to write a cache entry at a slot end, at most 16 cycles after timer cycle ``END - 1``
+   * - burst_detected
+     - 1
+     - one-cycle pulse per onset, for BURSTS
+
+.. list-table:: Detector and gain loop to replay and apply
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - tr_data
+     - 256
+     - transport register, written every replay cycle at wr_addr
+   * - mk_start_push, mk_start_key, mk_phase, mk_src
+     - 1, 8, 5, 8
+     - a burst's onset word address, onset phase and source
+   * - mk_end_push, mk_end_key
+     - 1, 8
+     - the burst's end word address; never before its start push
+   * - cq_push, cq_key, cq_code
+     - 1, 8, 8
+     - an apply code and the address of the first word it applies to, in address order
+
+.. list-table:: Replay and apply to the rest
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - wr_addr
+     - 8
+     - the address at which the transport register's word is written at the end of the cycle
+   * - replay_busy
+     - 1
+     - a burst is between its start push and the read of its end word
+   * - apply_busy, out_busy
+     - 1, 1
+     - a burst word is still in the code queue, apply stages or eq_ registers
+
+The marker queue holds 8 bursts and the code queue 40 codes, which
+covers the most that D of 250 can hold, since bursts are at least 40
+cycles apart (16-cycle slots and the wake gap) and the loop pushes at
+most one code every 8 words.
+
+Clocks and gating
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Relation
+   * - clk_core
+     - 888.9 ps
+     - 26.7 ps
+     - main
+   * - clk_sched
+     - 4.0 ns
+     - 120 ps
+     - asynchronous
+   * - pclk
+     - 10.0 ns
+     - 300 ps
+     - asynchronous
+   * - scan_clk
+     - 10.0 ns
+     - 300 ps
+     - shift mode only
+
+Hold uncertainty is 8 ps on every clock. Each functional clock passes a
+clock mux at its root, which selects scan_clk when scan_mode is high.
+clk_core then feeds four regional clock gates and an ungated branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Region
+     - Enable
+   * - u_cg_detect
+     - input stage, estimator, detector
+     - from the cycle of word ``W`` until 24 cycles after the slot end, and while front_busy
+   * - u_cg_replay
+     - replay buffer and its macros
+     - while u_cg_detect's enable is high, and while replay_busy
+   * - u_cg_gain
+     - gain loop, code queue, apply units
+     - onset_q or front_busy or apply_busy
+   * - u_cg_output
+     - eq_ registers
+     - onset_q or out_busy
+
+Every enable is ORed with the synchronized core reset in the same gate.
+The enable of u_cg_gain and u_cg_output is the onset register through at
+most three gates. The test enable of every gate is scan_en.
