@@ -228,16 +228,20 @@ slot and one next slot. It takes the head of the FIFO into the next slot
 whenever that holder is empty and the cache clear is done. A descriptor
 whose START has already been reached when it is taken (the timer minus
 START, modulo 2^16, is below 2^15) is dropped and counted in
-LATE_DROPS. A descriptor with LEN of 0 is dropped and counted in
-LATE_DROPS too. START must therefore lie less than 2^15 cycles ahead
-of the timer when the descriptor is taken.
+LATE_DROPS. A descriptor with LEN of 0, or whose wake word ``W`` (below) is not
+before its END, is dropped and counted in LATE_DROPS too. START must
+therefore lie less than 2^15 cycles ahead of the timer when the
+descriptor is taken.
 
 The next slot wakes at its wake word
 
 ``W = max(START - WAKE_LEAD, END_prev + WAKE_GAP)``
 
-where ``END_prev`` is the end of the previous slot (no term when there
-was none since reset) and ``WAKE_GAP`` is 24 cycles. At the wake the slot
+where ``END_prev`` is the END of the last slot that woke before the
+descriptor is taken (no term when none has woken since reset) and ``WAKE_GAP`` is 24
+cycles. ``W`` is computed when the descriptor is taken, with the
+WAKE_LEAD of that cycle. When ``W`` has already passed at that time, the
+slot wakes in the cycle after it is taken, and that cycle is its ``W``. At the wake the slot
 becomes the current one, its source's cache entry is read as the seed,
 and the detection interval of the slot runs from word ``W`` to word
 ``END - 1``. The wake gap covers the previous slot's onset decision,
@@ -375,8 +379,8 @@ which no burst is between its onset decision and the read of its end
 word. No word of a burst is therefore skipped or sent twice.
 
 An APB write to a configuration register takes effect in the cycle after
-the core performs it. DET_CFG, FLOOR, WAKE_LEAD and LOOP_CFG are read by
-the slot at its wake, and a write during a slot takes effect at the next
+the core performs it. DET_CFG, FLOOR and LOOP_CFG are read by the slot
+at its wake, WAKE_LEAD when its descriptor is taken, and a write during a slot takes effect at the next
 wake. The exception is FLOOR, which the detector also updates at a slot
 start (see the plan, section "Detection"); an APB write to FLOOR in the
 same cycle as that update wins. GAIN_TARGET is read by the gain loop at

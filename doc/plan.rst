@@ -76,13 +76,22 @@ with ``p`` taken as 0 before sample ``8W``.
 Thresholds are fixed at the wake from the registers and the seed (section
 "Gain"): the floor ``F`` (FLOOR register), the floor margin ``M``
 (FLOOR_MARGIN), the threshold shift ``H`` (THR_SHIFT) and the source's
-cached power ``R`` (0 when the entry is not valid). Sample ``s`` is
-above threshold in window ``L`` when
+cached power ``R`` (0 when the entry is not valid). With ``i`` the index
+of the window (``L = 16 * 2^i``), sample ``s`` is above threshold in
+window ``L`` when
 
-``E_L[s] > F * (L/16) * 2^M``  and  ``E_L[s] > (R * L) >> H``
+``E_L[s] > F * 2^i + F * 2^M``  and  ``E_L[s] > (16 * R) >> H``
 
-and ``det[s]`` is true when it is above threshold in any window. A word
-is present when ``det`` is true for at least one of its samples.
+The floor term is the floor scaled to the window plus a margin of fixed
+energy, and the source term is a fixed energy, the cached power of a
+16-sample window shifted by ``H``. A longer window therefore detects a
+weaker burst, whose energy per sample is below the shorter windows'
+thresholds, which is the reason for having several windows.
+``det[s]`` is true when sample ``s`` is above threshold in any window,
+and a word is active when ``det`` is true for at least one of its
+samples. A word ``n`` is present when sample ``8n + 7`` is above
+threshold in the shortest window, so a present word lies inside the
+burst or at most one word past its end.
 
 Onset decision
 ~~~~~~~~~~~~~~
@@ -98,8 +107,8 @@ The onset is placed by constant fraction on the shortest window. With
 
 The crossing sample ``c`` is the last sample of the search range
 ``max(s_d - Lmax, 8W + 1) <= c <= min(s_d + 16, 8*END - 17)`` at which
-``h[c]`` is true and ``h[c-1]`` is false. When there is none, ``c = s_d``.
-The quarter count ``q`` is the number of ``i`` in {1, 2, 3} with
+``h[c]`` is true and ``h[c-1]`` is false. When there is none, ``c = s_d``
+and ``q = 0``. Otherwise the quarter count ``q`` is the number of ``i`` in {1, 2, 3} with
 
 ``4 * (2*e[c] - e[c+16]) >= i * (2*e[c] - 2*e[c-1])``
 
@@ -118,18 +127,18 @@ placed at its rising edge, not at the detection.
 Burst end
 ~~~~~~~~~
 
-A word after the word of ``s_d`` is quiet when it is not present. With
+A word after the word of ``s_d`` is quiet when it is not active. With
 QUIET ``Q`` above 0, the end word ``n_end`` is the word in which ``Q``
 consecutive quiet words are first complete. When that does not happen
 before the slot ends, or ``Q`` is 0, ``n_end = END - 1``. Quiet words
-before ``n_end`` stay part of the burst.
+before ``n_end`` stay part of the burst. When ``n_end`` comes before
+``n_on`` (a QUIET of 1 or 2 with a late placement), ``n_end = n_on``.
 
 Noise floor
 ~~~~~~~~~~~
 
 At the slot start, the floor is measured when the wake lead held a full
-longest window, ``START - W >= Lmax/8``, and no sample of words ``W`` to
-``START - 1`` had ``det`` true. Then
+longest window, ``START - W >= Lmax/8``, and no word from ``W`` to ``START - 1`` was active. Then
 
 ``F_new = E_Lmax[8*START - 1] >> log2(Lmax/16)``
 
