@@ -240,8 +240,9 @@ The next slot wakes at its wake word
 where ``END_prev`` is the END of the last slot that woke before the
 descriptor is taken (no term when none has woken since reset) and ``WAKE_GAP`` is 24
 cycles. ``W`` is computed when the descriptor is taken, with the
-WAKE_LEAD of that cycle. When ``W`` has already passed at that time, the
-slot wakes in the cycle after it is taken, and that cycle is its ``W``. At the wake the slot
+WAKE_LEAD of that cycle. When ``W`` is less than 6 cycles after the cycle in
+which the descriptor is taken, the slot wakes 6 cycles after it is taken,
+and that cycle is its ``W``. At the wake the slot
 becomes the current one, its source's cache entry is read as the seed,
 and the detection interval of the slot runs from word ``W`` to word
 ``END - 1``. The wake gap covers the previous slot's onset decision,
@@ -505,6 +506,7 @@ least two cycles of each clock. Every regional clock gate is held open
 while the core is in reset, so every gated register takes the
 synchronous reset.
 
-The first descriptor and APB access after a release are accepted in the
-first cycle after the synchronizer of that port's own domain has
+After a release, an APB access is accepted from the first pclk cycle
+in which the pclk-side synchronizers have released, and sd_ready rises
+one clk_sched cycle after the clk_sched-side synchronizers have
 released.

@@ -131,7 +131,8 @@ after the cache clear, and every case ends with a read of COUNTERS.
        0, 95 and 251 that end with PSLVERR
    * - weak_long_window
      - weak bursts detected 34 to 67 samples after their edge and placed
-       at the edge, within a sample
+       at the edge, within a sample, and a constant weak burst that only
+       the longest window finds, placed at its edge
    * - back_to_back
      - a burst that runs to its slot end, a slot starting at that end with
        a burst 6 dB weaker (no floor measurement), a burst already on at

@@ -13,6 +13,7 @@ NUM_WINDOWS = 3
 WINDOWS = (16, 32, 64, 128)[:NUM_WINDOWS]
 LMAX = WINDOWS[-1]
 WAKE_GAP = 24
+TAKE_TO_WAKE = 6
 LOOP_OFFSET = 4
 D_MIN = 88 + LMAX // 8
 D_MAX = 250
@@ -549,7 +550,7 @@ def run(scenario, timing=FAST, lead_at_intake=False):
         # wake
         if next_slot is not None:
             taken, start, end, src, wake = next_slot
-            if t >= wake and t > taken:
+            if t >= wake and t >= taken + TAKE_TO_WAKE:
                 if t != wake:
                     late_wakes.append((t, wake, start))
                 if current is not None and t < current.end + WAKE_GAP:

@@ -1,0 +1,19 @@
+module bmrx_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  // assertion and release both pass the two flops
+  always_ff @(posedge clk) begin
+    stage1 <= ~rst_n;
+    stage2 <= stage1;
+  end
+
+  assign rst = scan_mode ? ~rst_n : stage2;
+
+endmodule
