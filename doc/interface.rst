@@ -267,6 +267,12 @@ An access completes with apb_pslverr high, and changes nothing, when:
 - the core, or the APB crossing's core half, is in reset when the
   access starts or before it completes.
 
+An access that is in progress when rst_core_n or rst_apb_n is asserted
+ends with apb_pslverr, or is abandoned while rst_apb_n holds apb_pready
+low, and it may or may not have been performed, depending on whether its
+request had reached the core before the reset did. Software repeats such
+an access after the reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -384,8 +390,8 @@ the core performs it. DET_CFG, FLOOR and LOOP_CFG are read by the slot
 at its wake, WAKE_LEAD when its descriptor is taken, and a write during a slot takes effect at the next
 wake. The exception is FLOOR, which the detector also updates at a slot
 start (see the plan, section "Detection"); an APB write to FLOOR in the
-same cycle as that update wins. GAIN_TARGET is read by the gain loop at
-each step.
+same cycle as that update wins. GAIN_TARGET is read by the gain loop for each interval, in the timer
+cycle that is 8 cycles after the interval's last word.
 
 A CACHE_CMD access completes after the cache operation is done, so a
 CACHE_CMD read followed by reads of CACHE_RDATA gives the entry.

@@ -48,10 +48,11 @@ A few points where the model had to choose a reading are listed below.
    * - Burst shorter than its onset
      - the end word is never before the onset word
    * - GAIN_TARGET
-     - read in the cycle of the last word of each loop interval
+     - read 8 cycles after the last word of each loop interval, as the
+       interface specification states
    * - Descriptor intake and wake
      - one descriptor taken per cycle once the clear is done; a slot wakes
-       no earlier than the cycle after it was taken
+       no earlier than 6 cycles after it was taken
 
 The self-test (``python3 model/test_model.py``, also collected by
 pytest) covers the onset of a power step, a first sample with part of the
@@ -164,3 +165,99 @@ after the cache clear, and every case ends with a read of COUNTERS.
    * - register_access
      - reset values, PSLVERR on read-only and unmapped addresses, unused
        bits, D_ACTIVE read-back and a cache write and read
+
+Testbench
+---------
+
+The testbench (``tb/bmrx_tb.sv``, top ``bmrx_tb``, file list
+``tb/bmrx_tb.f``) drives the block through its ports alone. clk_core
+takes its period from ``+period_ns`` (888.9 ps by default), clk_sched
+runs at 4 ns and pclk and scan_clk at 10 ns, each with its own phase. All
+inputs change at the falling edge of their clock and all outputs are
+sampled there. Reset inputs change only at least 30 ps away from every
+clock edge, so each synchronizer samples them on a defined edge. scan_mode,
+scan_en and scan_in stay at 0. Random choices come from a generator seeded
+by ``+seed``, so a run repeats exactly in either simulator.
+
+The bench keeps its own slot timer as the interface specification defines
+it (cleared at the second edge of clk_core that samples rst_core_n high)
+and checks the east port in every clk_core cycle:
+
+- with eq_valid low, every eq_ output is 0;
+- every eq_ output is known once the core reset has lasted its minimum
+  length;
+- eq_valid is high from a burst-start word to a burst-end word without a
+  gap, with the source ID and onset phase held;
+- eq_valid is low while the core is in reset;
+- in a checked stretch every word with eq_valid high matches the next
+  expected record in cycle, markers, source, phase and data, and no
+  expected record is left over.
+
+The descriptor and APB ports are checked from the sampled reset inputs.
+sd_ready must be low from the third clk_sched edge that samples a core or
+scheduler reset until the synchronizer has released, and high in the
+first cycle after that. apb_pready and apb_pslverr must be low from the
+third pclk edge of an APB reset until its release. An APB access that
+overlaps a core reset by three pclk cycles or more must end with PSLVERR,
+apb_prdata must be 0 at the end of every write and every error, and
+apb_pready must not rise before the fourth cycle of the access phase.
+
+Expected east-port words come from the model cases or, in the directed
+runs, from the bench's own reading of the plan (``tb/bmrx_tb_ref.sv``).
+That reading covers one slot from its wake to its end: window energies,
+detection, onset placement, burst end, floor measurement, loop and apply
+codes, apply units and the cache write-back. The bench keeps the
+registers, the cache and the counters as they must be, and compares every
+read with them. ``+xcheck`` on a case run also runs this reading on the
+case's input and prints where it departs from the case's own expected
+words.
+
+Runs
+----
+
+Each run is one plusargs entry. The directed runs start from a random
+state made by random input traffic, descriptors and APB accesses before
+the reset under test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=workload``
+     - the workload case; prints samples per cycle over its longest burst
+       and the times of the idle and full-load stretches
+   * - ``+test=cases +groups=2 +group=0`` and ``+group=1``
+     - every other model case, with all resets before each case
+   * - ``+test=regs``
+     - reset values, first access after the reset, four descriptors taken
+       during the cache clear and a fifth held, a cache read held until
+       the clear ends, the scheduler reset keeping the current and next
+       slot and dropping the queued descriptors, read-write registers with
+       byte strobes, PSLVERR on read-only and unmapped addresses and on D
+       outside 96 to 250, TIMER, LATE_DROPS for a late and an empty
+       descriptor up to saturation, MISSED and a cleared entry after a
+       slot without an onset, a seeded slot, two slots of one source
+       closer than D plus the wake lead, and random configurations
+   * - ``+test=resets_core +seed=1`` and ``+seed=4``
+     - rst_core_n alone and all three resets together, each at its
+       minimum length or longer, asserted at each pclk cycle of an APB
+       write and around a descriptor transfer; registers back at their
+       reset values, the write not performed, TIMER restarted, the first
+       APB access and descriptor accepted, LATE_DROPS of exactly one, then
+       a burst checked end to end
+   * - ``+test=resets_side +seed=2`` and ``+seed=5``
+     - rst_sched_n alone and rst_apb_n alone in the same way; registers
+       kept, the APB write abandoned or done, then a burst checked end to
+       end
+   * - ``+test=cache_race +seed=3``
+     - an APB cache write and an APB cache read of a source at 26 offsets
+       from 72 cycles before to 28 cycles after its slot end: the entry
+       is the write-back or the APB entry as the order of the two
+       requires, never a mix, and a read gives the old entry or the
+       write-back
+
+A run ends with BENCH PASS, or with BENCH FAIL after the errors it found
+(at most 12 are listed). A watchdog ends a run after 200 us of simulated
+time (``+watchdog_ns`` changes it). The kit's clock cells that the RTL
+instantiates are taken from the kit's simulation models at run time.

@@ -365,7 +365,7 @@ def process_slot(power, word_power, slot, target_at):
             break
         if present[first - wake:last + 1 - wake].all():
             total = int(word_power[first:last + 1].sum())
-            codes.append(loop_step(codes[-1], total, target_at(last), cfg.deadband))
+            codes.append(loop_step(codes[-1], total, target_at(last + 8), cfg.deadband))
             slot.evaluated.append(index)
             slot.last_power = total
         else:

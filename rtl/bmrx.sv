@@ -138,6 +138,7 @@ module bmrx #(
   logic [7:0]   cq_key;
   logic [7:0]   cq_code;
   logic [7:0]   delay_active;
+  logic         delay_pending;
   logic         replay_busy;
   logic         apply_busy;
   logic         out_busy;
@@ -223,9 +224,18 @@ module bmrx #(
     .clk_out     (detect_clk)
   );
 
+  // a new D is taken into D_ACTIVE by the replay region, so wake it for that
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      delay_pending <= 1'b0;
+    end else begin
+      delay_pending <= (replay_delay != delay_active);
+    end
+  end
+
   bmrx_clock_gate u_cg_replay (
     .clk_in      (core_clk),
-    .enable      (detect_window | front_busy | replay_busy),
+    .enable      (detect_window | front_busy | replay_busy | delay_pending),
     .force_on    (rst_core),
     .test_enable (scan_en),
     .clk_out     (replay_clk)

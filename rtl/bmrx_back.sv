@@ -113,7 +113,7 @@ module bmrx_back (
   );
 
   // gated regions must run while a burst word is in them
-  a_apply_awake: assert property (@(posedge clk_replay) disable iff (rst) read_valid |-> apply_busy);
-  a_output_awake: assert property (@(posedge clk_gain) disable iff (rst) out_valid |-> out_busy);
+  a_apply_awake: assert property (@(posedge clk_replay) disable iff (rst !== 1'b0) read_valid |-> apply_busy);
+  a_output_awake: assert property (@(posedge clk_gain) disable iff (rst !== 1'b0) out_valid |-> out_busy);
 
 endmodule

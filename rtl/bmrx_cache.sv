@@ -98,7 +98,7 @@ module bmrx_cache (
   assign apb_rdata = read_data;
 
   // the wake gap keeps write-backs out of the clear and away from the seed read
-  wb_outside_clear: assert property (@(posedge clk) disable iff (rst) !(wb_req && clearing));
-  wb_apart_from_seed: assert property (@(posedge clk) disable iff (rst) !(wb_req && seed_req));
+  wb_outside_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wb_req && clearing));
+  wb_apart_from_seed: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wb_req && seed_req));
 
 endmodule

@@ -57,8 +57,8 @@ module bmrx_code_queue (
 
   assign last = (tail == 6'd0) ? 6'(DEPTH - 1) : tail - 6'd1;
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) cq_push |-> (count != 6'(DEPTH)) || reached);
-  a_key_order: assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) cq_push |-> (count != 6'(DEPTH)) || reached);
+  a_key_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (cq_push && count != 0) |-> (8'(cq_key - data_address) > 8'(keys[last] - data_address)));
 
 endmodule

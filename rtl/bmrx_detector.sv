@@ -267,7 +267,7 @@ module bmrx_detector #(
     end
   end
 
-  a_end_after_start: assert property (@(posedge clk) disable iff (rst) mk_end_push |-> start_done);
+  a_end_after_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) mk_end_push |-> start_done);
 
   // floor at the slot start
   logic lead_full_d;

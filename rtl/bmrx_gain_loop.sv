@@ -193,7 +193,7 @@ module bmrx_gain_loop (
   end
 
   // pushes in write address order
-  a_key_order: assert property (@(posedge clk) disable iff (rst)
+  a_key_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     running && !onset_q && push_next |-> ((next_key - cq_key) inside {[8'd1 : 8'd127]}));
 
 endmodule

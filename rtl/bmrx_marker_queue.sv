@@ -83,7 +83,7 @@ module bmrx_marker_queue (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst) start_push |-> (count != 8) || word_end);
-  a_end_after_start: assert property (@(posedge clk) disable iff (rst) end_update |-> (count != 0));
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) start_push |-> (count != 8) || word_end);
+  a_end_after_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) end_update |-> (count != 0));
 
 endmodule

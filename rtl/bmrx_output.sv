@@ -15,22 +15,22 @@ module bmrx_output (
   output logic [7:0]   eq_source_id
 );
 
-  // data is already zero outside bursts
-  always_ff @(posedge clk) begin
-    eq_data <= out_data;
-    eq_onset_phase <= burst_phase & {5{out_valid}};
-    eq_source_id <= burst_source & {8{out_valid}};
-  end
-
+  // reset clears the data too, because the stages behind it are not reset
   always_ff @(posedge clk) begin
     if (rst) begin
+      eq_data <= '0;
       eq_valid <= 1'b0;
+      eq_onset_phase <= '0;
       eq_burst_start <= 1'b0;
       eq_burst_end <= 1'b0;
+      eq_source_id <= '0;
     end else begin
+      eq_data <= out_data;
       eq_valid <= out_valid;
+      eq_onset_phase <= burst_phase & {5{out_valid}};
       eq_burst_start <= out_start;
       eq_burst_end <= out_end;
+      eq_source_id <= burst_source & {8{out_valid}};
     end
   end
 

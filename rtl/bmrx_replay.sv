@@ -121,6 +121,6 @@ module bmrx_replay (
     end
   end
 
-  a_read_not_write: assert property (@(posedge clk) disable iff (rst) rd_addr != wr_addr);
+  a_read_not_write: assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_addr != wr_addr);
 
 endmodule
