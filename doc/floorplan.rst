@@ -1,0 +1,239 @@
+Kerrera-BMRX floorplan and power grid
+=====================================
+
+The block is laid out as one flat level in ASAP7, with the data flowing
+from the converter pins on the west edge through the detector, the replay
+macros and the gain apply units to the equalizer pins on the east edge.
+The floorplan script derives every size below from the synthesized
+netlist each time it runs, so the figures given here are those of the
+current netlist and change with it.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle of aspect 1.6, long from west to east, sized so
+that cells and macros fill 56% of it at the first placement. The cell
+area is taken from the synthesized netlist with every flop counted at the
+size of the scan flop that replaces it.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, scan flops included
+     - 6,550 um2
+   * - macros (8 x 8.36 x 33.6 um, 1 x 16.72 x 42 um)
+     - 2,949 um2
+   * - core area needed, (6,550 + 2,949) / 0.56
+     - 16,963 um2
+   * - core, width x height
+     - 165.024 x 103.140 um (17,020 um2)
+   * - die, width x height
+     - 169.344 x 107.460 um (18,198 um2)
+   * - mean cell density of the core outside the macros
+     - 46.6%
+
+The width is rounded up to 8 sites (0.432 um) and the height to two rows
+(0.54 um), so that the rails of both supplies end on the core edge. The
+die adds a margin of 2.16 um on every side. That margin holds the supply
+ring and the pins, and because 2.16 um is both eight rows and 45 M4
+tracks, a macro placed flush with the south core edge has its M4 pins on
+the routing grid.
+
+Regions
+~~~~~~~
+
+The detect region holds more than half of the cell area, so it gets the
+west part of the core at full height. The replay macros stand east of it,
+flush with the south core edge, and the gain region and the output strip
+follow to the east. The band north of the macros holds the ungated
+control logic, with the clock muxes and the four regional clock gates in
+a small cluster under clk_core at the centre of the north edge. The cache
+macro stands on the north edge east of that band, with its pins facing
+west into it.
+
+The detect width is the one free dimension. It is chosen so that the
+detect and gain regions reach the same density, which keeps both near
+the block's mean. The part of the north band west of the gate cluster
+belongs to the detect region.
+
+.. list-table:: Regions at the floorplan
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place (x, y in um)
+     - Cells (um2)
+     - Area (um2)
+     - Density
+   * - detect
+     - input stage, power estimator, detector
+     - 2.16 to 65.55 at full height, and 65.55 to 80.35 north of the macros
+     - 4,023
+     - 7,063
+     - 57.0%
+   * - replay
+     - replay control, marker queue, read-data registers
+     - the two channels, 74.91 to 89.21 and 106.97 to 121.28, y up to 69.36
+     - 317
+     - 1,923
+     - 16.5%
+   * - control
+     - schedule, descriptor FIFO, APB, registers, cache port, reset synchronizers, top-level cells
+     - north band from 80.35 to 130.64, y from 69.86
+     - 633
+     - 1,754
+     - 36.1%
+   * - gates
+     - clock muxes, u_cg_detect, u_cg_replay, u_cg_gain, u_cg_output
+     - 80.35 to 88.99, y from 102.06
+     - 2
+     - 28
+     - 7.2%
+   * - gain
+     - gain loop, code queue, apply units
+     - 130.64 to 162.86 south of the cache, and east of the cache
+     - 1,464
+     - 2,570
+     - 56.9%
+   * - output
+     - eq\_ registers
+     - 162.86 to 167.18 at full height
+     - 112
+     - 446
+     - 25.1%
+
+The detect, replay, gates, gain and output regions are fences: their
+cells must stay inside them and no other cell may enter. The control band
+is left open, because cells that belong to no unit and the buffers that
+repair adds need rows outside the fences. Buffers that repair places
+inside a fence are added to that fence before each legalization. The
+floorplan fails when a region would exceed 65% density, and the placed
+design is held to the same limit.
+
+Replay macros
+~~~~~~~~~~~~~
+
+The eight regfiles stand in four columns of two, from x = 66.05 um. The
+columns are mirrored (MY), plain (R0), MY and R0, so the pins of the
+first two columns face each other across a channel, the middle two
+columns stand back to back, and the last two face each other across the
+second channel. The two macros that face each other in a channel hold
+the two halves of one 64-bit slice, so each channel serves two slices
+(slices 0 and 1 in the west channel, 2 and 3 in the east one) and their
+read-data registers sit between the two halves.
+
+Each channel is 15.30 um wide. A keep-out of 0.5 um around every macro
+leaves rows of 14.26 um in the channel, and rows narrower than 14 um would
+get no taps, so the script widens a channel in steps of one M5 track
+until its rows, cut to whole sites, keep 14 um and four sites. Rows
+between the stacked macros are not made, since the macros abut.
+
+Taps are placed every 25 um in alternate rows, with a tap cell at both
+ends of every row piece, which keeps every cell within about 12.5 um of a
+tap against the 30 um rule.
+
+Pins
+~~~~
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch
+   * - west
+     - conv_valid, then conv_data by sample phase, phase 0 at the north end
+     - M4
+     - 0.384 um
+   * - east
+     - eq_valid, eq_burst_start, eq_burst_end, eq_onset_phase, eq_source_id, then eq_data by sample phase, phase 0 at the north end
+     - M4
+     - 0.384 um
+   * - north
+     - clk_core at the centre, clk_sched and pclk west of it and scan_clk east of it, 1.92 um apart; apb\_ ports to the west; sd\_, rst\_, scan_mode, scan_en, scan_in and scan_out to the east
+     - M5
+     - 0.384 um
+
+Each sample phase of a bus holds 32 pins (four components of eight bits)
+and takes 12.3 um of the edge, so the 257 west pins span 98.3 um and the
+272 east pins 104.1 um, centred on the core. The pitch is eight routing
+tracks, and it is reduced to fit should a smaller core leave the edge
+too short.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the power grid.
+
+Checks
+~~~~~~
+
+The floorplan check reads the placed DEF and the flow settings and fails
+unless all of the following hold:
+
+- cells, taps and macros fill 53% to 63% of the core,
+- each region is at most 65% dense,
+- the regfile columns have the planned orientations, the channels leave
+  rows of at least 14 um, facing macros hold the same slice, the middle
+  columns stand back to back and the cache is R0 on the north edge east
+  of the macros,
+- no cell lies in a macro keep-out,
+- every pin lies on its planned edge, clk_core at the north-edge centre,
+  and the buses run by sample phase from north to south,
+- no signal layer lies above M7,
+- no plain flop remains, and once the chains are stitched every scan
+  flop lies on a chain from scan_in.
+
+Power grid
+----------
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um for each supply
+   * - M9
+     - straps over the whole core, VDD and VSS 2.7 um apart
+     - 1.6 um
+     - 5.4 um for each supply
+   * - M8, M9
+     - ring in the core margin, 0.6 um from the core
+     - 0.5 um, 0.5 um apart
+     -
+   * - M5
+     - straps over each macro, across its M4 supply pins
+     - 0.216 um
+     - 2.88 um for each supply
+   * - M8
+     - straps over each macro, across the M5 straps and under the M9 straps
+     - 1.6 um
+     - 8.4 um for each supply
+
+The M2 rails join the M9 straps through via stacks two cuts wide. M8
+runs in the same direction as the rails, and a 1.6 um strap over the
+standard cells would cover whole rails of the other supply and cut them
+off from M9, so M8 is used only over the macros and in the ring. The
+ring joins all M9 straps at both ends. Over each macro the M5 straps join
+its M4 supply pins, the M8 straps join the M5 straps, and the M9 straps
+join the M8 straps, so the macros and the rows share one mesh.
+
+The via arrays are spaced for the design rules: the stacks from M5 to M8
+use a cut pitch of 0.078 um, which keeps the V6 cuts 46 nm apart against
+the 45 nm rule, and every connection that ends on M9, the rail stacks
+included, uses 0.114 um. The platform gives M8 and M9 no resistance, so
+every stage after the floorplan sets them to 8.4 and 8.9 mOhm a square
+for drop analysis. The grid check passes on VDD and VSS with every macro
+supply pin connected. Static IR drop has not been analysed yet.
