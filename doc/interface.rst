@@ -379,7 +379,7 @@ an access after the reset.
      - 0
      - bits [63:32] of the last entry read
 
-D_MIN is 96 with three detector windows (``88 + Lmax / 8``, see the plan,
+D_MIN is 104 with four detector windows (``88 + Lmax / 8``, see the plan,
 section "Replay and output"). A new D is accepted at once and read back
 from D, but the replay buffer takes it into D_ACTIVE only in a cycle in
 which no burst is between its onset decision and the read of its end

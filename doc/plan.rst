@@ -28,13 +28,13 @@ toward minus infinity.
      - Value
      - Meaning
    * - NUM_WINDOWS
-     - 3 (2 to 4)
-     - number of detector window lengths
+     - 4 (2 to 4)
+     - number of detector window lengths, set from the first synthesis
    * - L
      - 16, 32, 64, 128
      - window lengths in samples, the first NUM_WINDOWS of them
    * - Lmax
-     - 64
+     - 128
      - the longest window in use
    * - WAKE_GAP
      - 24 cycles
@@ -43,7 +43,7 @@ toward minus infinity.
      - 4 words
      - from the onset decision word to the first loop word
    * - D_MIN
-     - ``88 + Lmax/8`` = 96
+     - ``88 + Lmax/8`` = 104
      - least replay delay
    * - LAT
      - 7 cycles
@@ -267,7 +267,7 @@ word is known after ``K`` loop steps, at most 8 words each, from word
 largest SETTLE. Twelve more cycles cover the detector and loop pipelines,
 the marker and code queues and the wake of the gain and output regions.
 That gives ``Lmax/8 + 5 + 68 + 12 = 88 + Lmax/8 - 3``, rounded up to
-``88 + Lmax/8`` (96 for three windows).
+``88 + Lmax/8`` (104 for four windows).
 
 Microarchitecture
 -----------------

@@ -127,9 +127,9 @@ after the cache clear, and every case ends with a read of COUNTERS.
        positions with D of 128, a change of GAIN_TARGET and LOOP_CFG
        between slots, reads of ID, FLOOR and cache entries
    * - dmin_dmax
-     - weak bursts at D of 96 with SETTLE of 7 and at D of 250, D written
+     - weak bursts at D of 104 (D_MIN) with SETTLE of 7 and at D of 250, D written
        during a burst in both directions (taken after it), writes of D of
-       0, 95 and 251 that end with PSLVERR
+       0, 103 and 251 that end with PSLVERR
    * - weak_long_window
      - weak bursts detected 34 to 67 samples after their edge and placed
        at the edge, within a sample, and a constant weak burst that only

@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-NUM_WINDOWS = 3
+NUM_WINDOWS = 4
 WINDOWS = (16, 32, 64, 128)[:NUM_WINDOWS]
 LMAX = WINDOWS[-1]
 WAKE_GAP = 24

@@ -262,9 +262,9 @@ def case_weak_long_window():
 
     # constant weak burst that only the longest window finds
     case.slot(2000, 10, 14)
-    case.burst(2010, 6, 1, 8 * 100, 6)
+    case.burst(2010, 6, 1, 8 * 100, 5)
     case.finish(tail_reads=(ADDR_FLOOR,), tail_cache=(11, 12, 13, 14))
-    case.check_placement(tolerance=4, lateness=24, skip_last=1)
+    case.check_placement(tolerance=4, lateness=8, skip_last=1)
     case.check_placement(tolerance=4, skip=3)
     assert case.result.slots[3].windows_at_detect == (model.LMAX,), case.result.slots[3].windows_at_detect
     return case

@@ -1,5 +1,5 @@
 module bmrx #(
-  parameter int NUM_WINDOWS = 3
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_sched,

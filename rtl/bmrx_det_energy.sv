@@ -1,5 +1,5 @@
 module bmrx_det_energy #(
-  parameter int NUM_WINDOWS = 3
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic                        clk,
   input  logic [7:0][18:0]            partial_power,

@@ -1,5 +1,5 @@
 module bmrx_detector #(
-  parameter int NUM_WINDOWS = 3
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic             clk,
   input  logic             rst,

@@ -1,5 +1,5 @@
 module bmrx_front #(
-  parameter int NUM_WINDOWS = 3
+  parameter int NUM_WINDOWS = 4
 ) (
   input  logic         clk_detect,
   input  logic         clk_gain,
