@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
   if [ ! -f $$f ] || [ "$$(cat $$f)" != "$$h" ]; then echo $$h > $$f; fi; \
   echo $$f)
 
-.PHONY: all cases model-test bench ci signoff clean
+.PHONY: all cases model-test bench-signoff signoff clean
 
 all: place
 
@@ -37,8 +37,41 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-bench:
-	signoff run signoff/bmrx.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+# the function checks that CI runs: lock, design, bench and mutants
+bench-signoff:
+	signoff run signoff/bmrx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
 clean:
 	rm -rf $(BUILD)/*
+
+# checks of the placed design that CI runs
+.PHONY: check-placed check-placed-bad eq-placed early ci
+
+check-placed: $(PNR_DIR)/3_place.odb
+	$(pnr_env) $(pnr_pin) $(PNR) flow/check_placed.tcl > $(PNR_DIR)/logs/check_placed.log 2>&1 \
+	  || { grep 'check_placed:' $(PNR_DIR)/logs/check_placed.log; exit 1; }
+	grep 'check_placed:' $(PNR_DIR)/logs/check_placed.log
+
+# the check must fail on constraints with a pattern that matches nothing
+check-placed-bad: $(PNR_DIR)/3_place.odb
+	if $(MAKE) --no-print-directory check-placed FUNC_SDC=tests/cases/sdc_bad/bmrx_func.sdc > $(BUILD)/check_placed_bad.log 2>&1; then \
+	  echo "check-placed passed on tests/cases/sdc_bad"; exit 1; fi
+	grep 'matches nothing' $(BUILD)/check_placed_bad.log
+
+eq-placed: check-placed
+	mkdir -p $(BUILD)/eq
+	$(EQCHECK) $(PNR_DIR)/3_place.v build/synth/stages $(NUM_WINDOWS) > $(BUILD)/eq/placed.log 2>&1 \
+	  || { tail -5 $(BUILD)/eq/placed.log; exit 1; }
+	grep -h Verdict $(BUILD)/eq/placed.log
+
+early: $(PNR_DIR)/3_place.odb
+	signoff run signoff/bmrx.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
+
+ci:
+	$(MAKE) bench-signoff
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-placed
+	$(MAKE) check-placed-bad
+	$(MAKE) eq-placed
+	$(MAKE) early
