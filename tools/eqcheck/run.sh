@@ -33,7 +33,7 @@ gatesyn ref --top bmrx -G NUM_WINDOWS=$num_windows $lib_flags $removed \
 
 # candidate, with the scan outputs made inner wires where the reference lost them
 if [ -n "$removed" ]; then
-    sed -e '/^module bmrx(/,/;/ s/, *scan_out\b//' \
+    sed -e '/^module bmrx *(/,/;/ { s/, *scan_out\b//; /^ *scan_out,$/d; }' \
         -e 's/^\( *\)output \(\[7:0\] *\)\?scan_out;/\1wire \2scan_out;/' "$netlist" > "$work/in/bmrx.v"
 else
     cp "$netlist" "$work/in/bmrx.v"
