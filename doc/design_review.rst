@@ -186,3 +186,25 @@ Second review
      - The crossing is searched from one longest window before the
        detection, and the look-back is in D_MIN.
      - bench case weak_long_window; model self-test
+
+Changes after the first layout
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 32 26
+
+   * - Row
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - The reset synchronizers' scan bypass (a mux on scan_mode) was merged
+       by synthesis into the reset logic of the registers behind it, so in
+       func the raw rst_core_n reached 611 register inputs outside any
+       synchronizer.
+     - The bypass is removed. Every register resets synchronously, so a
+       synchronizer's flops on the scan chains give the test full control
+       of every reset; a reset input now reaches only its synchronizers'
+       first stages.
+     - signoff crossings in func and shift

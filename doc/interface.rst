@@ -473,8 +473,10 @@ Each reset input is sampled by a two-flop synchronizer in every clock
 domain that it reaches, and every register is reset synchronously from
 that synchronizer. A reset input is therefore seen in all of its domains
 on both edges through registers, and no register changes asynchronously
-in a domain that keeps running. In scan_mode the synchronizers are
-bypassed and the reset inputs drive the resets directly.
+in a domain that keeps running. The synchronizers are not bypassed in
+scan_mode: their flops are on the scan chains like every other flop, so
+the test controls every reset through the chains, and a reset input
+reaches nothing but the first stage of its synchronizers.
 
 .. list-table::
    :header-rows: 1

@@ -169,49 +169,42 @@ module bmrx #(
   bmrx_reset_sync u_rst_core_core (
     .clk       (core_clk),
     .rst_n     (rst_core_n),
-    .scan_mode (scan_mode),
     .rst       (rst_core)
   );
 
   bmrx_reset_sync u_rst_core_sched (
     .clk       (sched_clk),
     .rst_n     (rst_core_n),
-    .scan_mode (scan_mode),
     .rst       (rst_core_sched)
   );
 
   bmrx_reset_sync u_rst_core_pclk (
     .clk       (apb_clk),
     .rst_n     (rst_core_n),
-    .scan_mode (scan_mode),
     .rst       (rst_core_pclk)
   );
 
   bmrx_reset_sync u_rst_sched_sched (
     .clk       (sched_clk),
     .rst_n     (rst_sched_n),
-    .scan_mode (scan_mode),
     .rst       (rst_sched_sched)
   );
 
   bmrx_reset_sync u_rst_sched_core (
     .clk       (core_clk),
     .rst_n     (rst_sched_n),
-    .scan_mode (scan_mode),
     .rst       (rst_sched_core)
   );
 
   bmrx_reset_sync u_rst_apb_pclk (
     .clk       (apb_clk),
     .rst_n     (rst_apb_n),
-    .scan_mode (scan_mode),
     .rst       (rst_apb_pclk)
   );
 
   bmrx_reset_sync u_rst_apb_core (
     .clk       (core_clk),
     .rst_n     (rst_apb_n),
-    .scan_mode (scan_mode),
     .rst       (rst_apb_core)
   );
 

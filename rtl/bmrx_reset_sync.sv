@@ -1,7 +1,6 @@
 module bmrx_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
   output logic rst
 );
 
@@ -14,6 +13,6 @@ module bmrx_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst = scan_mode ? ~rst_n : stage2;
+  assign rst = stage2;
 
 endmodule
