@@ -33,10 +33,6 @@ set_keep_registers
 set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff constraints/bmrx_func.sdc
 
-# in functional mode the reset inputs reach only the synchronizers' first stages, but synthesis does not carry
-# scan_mode's case analysis through the bypass muxes and would time the bypass to every register; layout keeps the bound
-set_false_path -from [get_ports {rst_core_n rst_sched_n rst_apb_n}]
-
 # instantiated clock gates and clock mux cells stay as written
 set clock_cells {}
 foreach cell [get_cells -hierarchical *] {
