@@ -30,6 +30,7 @@ all: place
 
 include tools/tools.mk
 include Makefile.flow
+include Makefile.dft
 
 cases:
 	python3 model/gen_cases.py
@@ -73,5 +74,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) check-placed-bad
+	$(MAKE) scan
 	$(MAKE) eq-placed
 	$(MAKE) early
