@@ -76,6 +76,7 @@ module bmrx_sched (
 
   // wake word less three
   logic [15:0] lead_m3;
+  logic [7:0]  next_lead;
   logic [15:0] gap_m3;
   logic        have_prev;
   logic [15:0] gap_over_lead;
@@ -122,12 +123,14 @@ module bmrx_sched (
       next_start_m3 <= '0;
       next_last_m1 <= '0;
       next_gap_m3 <= '0;
+      next_lead <= '0;
     end else if (take && !take_drop) begin
       next_src <= desc_src;
       next_start_m1 <= desc_start - 16'd1;
       next_start_m3 <= desc_start - 16'd3;
       next_last_m1 <= desc_end - 16'd2;
       next_gap_m3 <= desc_end + 16'd21;
+      next_lead <= wake_lead;
     end
   end
 
@@ -139,7 +142,7 @@ module bmrx_sched (
       lead_m3 <= '0;
       wake_m3 <= '0;
     end else begin
-      lead_m3 <= next_start_m3 - {8'h00, wake_lead};
+      lead_m3 <= next_start_m3 - {8'h00, next_lead};
       if (have_prev && !gap_over_lead[15] && gap_over_lead != 16'd0) begin
         wake_m3 <= gap_m3;
       end else begin
