@@ -177,7 +177,8 @@ inputs change at the falling edge of their clock and all outputs are
 sampled there. Reset inputs change only at least 30 ps away from every
 clock edge, so each synchronizer samples them on a defined edge. scan_mode,
 scan_en and scan_in stay at 0. Random choices come from a generator seeded
-by ``+seed``, so a run repeats exactly in either simulator.
+by ``+seed`` and are drawn in separate statements, so a run repeats exactly,
+and gives the same stimulus in either simulator.
 
 The bench keeps its own slot timer as the interface specification defines
 it (cleared at the second edge of clk_core that samples rst_core_n high)
@@ -200,17 +201,25 @@ first cycle after that. apb_pready and apb_pslverr must be low from the
 third pclk edge of an APB reset until its release. An APB access that
 overlaps a core reset by three pclk cycles or more must end with PSLVERR,
 apb_prdata must be 0 at the end of every write and every error, and
-apb_pready must not rise before the fourth cycle of the access phase.
+apb_pready must not rise before the fourth cycle of the access phase. A write
+cut by a reset may or may not have been performed, so the bench accepts
+either value in the first read of that register after the reset, and it
+accepts PSLVERR for such a write only when an APB or core reset overlapped
+it.
 
 Expected east-port words come from the model cases or, in the directed
 runs, from the bench's own reading of the plan (``tb/bmrx_tb_ref.sv``).
-That reading covers one slot from its wake to its end: window energies,
-detection, onset placement, burst end, floor measurement, loop and apply
-codes, apply units and the cache write-back. The bench keeps the
+That reading covers one slot from its wake to its end: window energies with
+the block's four windows, detection, active and present words, onset
+placement, burst end, floor measurement, loop and apply codes, apply units
+and the cache write-back. The bench plans a slot only when its wake lies at
+least 60 cycles after the descriptor is offered, so the wake never depends
+on when the core takes the descriptor, and it holds GAIN_TARGET constant
+while a slot runs. The bench keeps the
 registers, the cache and the counters as they must be, and compares every
 read with them. ``+xcheck`` on a case run also runs this reading on the
 case's input and prints where it departs from the case's own expected
-words.
+words. On every model case it gives the case's words exactly.
 
 Runs
 ----
@@ -235,10 +244,14 @@ the reset under test.
        the clear ends, the scheduler reset keeping the current and next
        slot and dropping the queued descriptors, read-write registers with
        byte strobes, PSLVERR on read-only and unmapped addresses and on D
-       outside 96 to 250, TIMER, LATE_DROPS for a late and an empty
+       outside D_MIN to 250, TIMER, a descriptor whose wake after the wake
+       gap is not before its END, LATE_DROPS for a late and an empty
        descriptor up to saturation, MISSED and a cleared entry after a
        slot without an onset, a seeded slot, two slots of one source
-       closer than D plus the wake lead, and random configurations
+       closer than D plus the wake lead (the second woken by the wake gap
+       with its burst already on), random configurations, and last a
+       WAKE_LEAD written after a descriptor is taken, which must not move
+       that slot's wake
    * - ``+test=resets_core +seed=1`` and ``+seed=4``
      - rst_core_n alone and all three resets together, each at its
        minimum length or longer, asserted at each pclk cycle of an APB
@@ -248,8 +261,8 @@ the reset under test.
        a burst checked end to end
    * - ``+test=resets_side +seed=2`` and ``+seed=5``
      - rst_sched_n alone and rst_apb_n alone in the same way; registers
-       kept, the APB write abandoned or done, then a burst checked end to
-       end
+       kept, the APB write abandoned, refused or done, then a burst checked
+       end to end
    * - ``+test=cache_race +seed=3``
      - an APB cache write and an APB cache read of a source at 26 offsets
        from 72 cycles before to 28 cycles after its slot end: the entry
@@ -260,4 +273,123 @@ the reset under test.
 A run ends with BENCH PASS, or with BENCH FAIL after the errors it found
 (at most 12 are listed). A watchdog ends a run after 200 us of simulated
 time (``+watchdog_ns`` changes it). The kit's clock cells that the RTL
-instantiates are taken from the kit's simulation models at run time.
+instantiates are taken from the kit's simulation models at run time. All
+runs together take about 2 s of simulation in either simulator (the
+two-state build takes about 3 minutes), and ``make bench-poppy`` repeats
+them in the four-state simulator.
+
+Reset check
+~~~~~~~~~~~
+
+A short four-state testbench (``tests/xprop/bmrx_xprop_tb.sv``, top
+``bmrx_xprop_tb``) holds all three resets low from time 0 for 40 ns with no
+slot and no access, then releases them and runs for 1 us. At the release
+the enable of every regional clock gate must be 1. From the release on,
+every control output (eq_valid, eq_burst_start, eq_burst_end,
+eq_onset_phase, eq_source_id, sd_ready, apb_pready, apb_pslverr) and the
+enable of every regional clock gate, before and after the reset term, must
+be known, and eq_valid and both markers must be 0. ``make xprop`` runs it.
+``make xprop-bad`` shows that it fails on two bad inputs and passes only
+when both runs fail with the check's own message: a reset pulse of 0.3 ns
+that no clock samples (``+reset_ns=0.3``), and a copy of the clock gate
+without the reset term, made in the build folder at run time.
+
+Scan
+----
+
+Every flop of the design is a mux-D scan flop (SDFH), swapped in after the
+floorplan. The stitch stage of the layout (``3_2_stitch``) links them by
+location after placement into eight chains, from ``scan_in[i]`` to
+``scan_out[i]``. The flops of a domain are ordered in a serpentine over
+bands of 2.16 um from the north edge, alternating west to east and east
+to west, and inside a band each next flop is the nearest of the next eight
+in the band's direction. The order is then cut into equal chains. In
+the netlist each scan_out is tied low through a buffer, which takes the
+chain end instead, and the tie cell is removed. Repair then buffers the
+long chain wires and legalizes the new cells, and the stage writes the
+stitched netlist for simulation. The four regional clock gates take
+scan_en as their test enable, so every gated flop shifts.
+
+A chain never leaves its clock domain. The clock tree of each functional
+clock is built and balanced on its own, so a chain that stays in one tree
+shifts without lockup latches. clk_core with its four gated branches and
+its ungated branch is one domain. The clk_sched and pclk flops are too few
+to fill a chain of clk_core's length, so each domain gets one chain, and
+the other six are shared out evenly among the clk_core flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Ports
+   * - clk_core
+     - 9935
+     - 6, of 1655 or 1656 flops
+     - scan_in[5:0], scan_out[5:0]
+   * - clk_sched
+     - 145
+     - 1
+     - scan_in[6], scan_out[6]
+   * - pclk
+     - 90
+     - 1
+     - scan_in[7], scan_out[7]
+
+The synchronizers are the instances of the synchronizer and reset
+synchronizer wrappers. The first stage of each bit shifts straight into its
+own second stage, so that its output reaches no other flop and no chain
+ends on it.
+
+The chain check (``scripts/scan_chains.py``) reads the stitched DEF and the
+synthesized netlist, for the wrapper instances, and writes the chain report
+``build/dft/scan_chains.rpt``, with each chain's ports, domain, length,
+inversion, first and last flop, and every flop left out with its reason.
+It follows each chain from its scan_in port through repeaters and fails on
+any of these:
+
+- a chain that stops, forks, loops or comes out at another scan_out
+- a chain with flops of more than one domain, or of a clock that does not
+  trace back to a clock mux
+- a chain that ends on a synchronizer's first stage, or a first stage
+  that shifts into a flop other than its own second stage
+- chains of one domain whose lengths differ by more than two flops
+- a scan flop on no chain, on two chains, or whose SE is not driven from
+  scan_en
+
+The shift simulation runs the stitched netlist, written from the layout
+database, with the kit's Verilog cell models and with black boxes for the
+two memories, whose outputs stay unknown. The bench
+(``tools/scan_shift/scan_shift_tb.sv``) holds scan_mode and scan_en high,
+the functional clocks low and the resets released, and takes the chain
+lengths from the chain check. It shifts a pseudo-random pattern of the
+longest chain's length plus 64 bits into every chain and, after rising
+edge ``n`` of scan_clk, expects ``scan_out[i]`` to carry pattern bit ``n -
+L`` of its chain, inverted when the chain length ``L`` is odd, because every
+SDFH has only the inverted output QN. Every pattern bit is checked at every
+scan_out. A mismatch or an unknown value fails the run, which ends with
+``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+The bad case (``tests/cases/scan_bad/break_chain.py``) makes a copy of the
+stitched DEF and netlist in which the middle flop of chain 0 (clk_core) and
+the middle flop of chain 6 (clk_sched) trade their SI nets. The chain check
+must fail it for mixing clock domains, and the shift simulation must end
+with ``SCAN SHIFT FAIL``. Either check passing it, or failing for another
+reason, fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make pnr-stitch``
+     - the stitch stage, ``build/pnr/3_2_stitch.{odb,def,v}``
+   * - ``make scan-chains``
+     - the chain check and its report
+   * - ``make scan-shift``
+     - the shift simulation, after the chain check
+   * - ``make scan-bad``
+     - both checks on the bad case, which they must fail
+   * - ``make scan``
+     - ``scan-shift`` and ``scan-bad``

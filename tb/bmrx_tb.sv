@@ -28,6 +28,10 @@ module bmrx_tb;
   localparam int D_CORE = 0, D_SCHED = 1, D_PCLK = 2;
   localparam real MIN_LEN[3] = '{40.0, 16.0, 40.0};
 
+  // the block's default window count
+  localparam int NUM_WINDOWS = 4;
+  localparam int D_MIN = 88 + (16 << (NUM_WINDOWS - 1)) / 8;
+
   localparam int CASE_WORDS = 65536;
   localparam int CASE_RECORDS = 16384;
   localparam int CASE_OPS = 4096;
@@ -262,12 +266,19 @@ module bmrx_tb;
     end
   end
 
+  // random calls stand in separate statements so that both simulators draw them in the same order
+  function automatic logic [255:0] rnd256();
+    logic [255:0] v;
+    for (int i = 0; i < 4; i++) v[64*i +: 64] = rnd64();
+    return v;
+  endfunction
+
   function automatic logic [256:0] noise_word(int amp, bit valid);
     logic [256:0] w;
     w = '0;
     for (int i = 0; i < 32; i++)
       w[8*i +: 8] = (amp == 0) ? 8'd0 : 8'(rnd(-amp, amp));
-    if (!valid) w[255:0] = {rnd64(), rnd64(), rnd64(), rnd64()};
+    if (!valid) w[255:0] = rnd256();
     w[256] = valid;
     return w;
   endfunction
@@ -469,7 +480,7 @@ module bmrx_tb;
     if (k == 0 || k == 2) return 1;
     if (int'(addr[11:2]) == 1) begin
       v = strobe_merge(shadow[1], data, strb);
-      if (v[7:0] < 96 || v[7:0] > 250) return 1;
+      if (v[7:0] < D_MIN || v[7:0] > 250) return 1;
     end
     return 0;
   endfunction
@@ -681,14 +692,21 @@ module bmrx_tb;
   endfunction
 
   // slots checked against the bench's own reading of the plan
+  bit verbose = 0;
+
   function automatic bmrx_tb_ref plan_slot(logic [7:0] src, longint start, int len, longint burst_at, int burst_len,
                                            int amp, int noise, bit gaps = 0);
     bmrx_tb_ref m;
     longint wake, stop;
     m = new();
+    m.windows = NUM_WINDOWS;
     wake = start - longint'(shadow[2][7:0]);
     if (end_prev >= 0 && end_prev + 24 > wake) wake = end_prev + 24;
     stop = start + 16 * len;
+
+    // the wake must not depend on when the core takes the descriptor
+    if (wake < timer + 60) fail($sformatf("bench error: wake %0d of slot %h planned at timer %0d", wake, src, timer));
+
     m.wake = wake;
     m.start = start;
     m.stop = stop;
@@ -724,13 +742,16 @@ module bmrx_tb;
           w[64*comp + 8*k +: 8] = 8'(x);
         end
       end
-      if (!w[256]) w[255:0] = {rnd64(), rnd64(), rnd64(), rnd64()};
+      if (!w[256]) w[255:0] = rnd256();
       stim[t[15:0]] = w;
       stim_on[t[15:0]] = 1;
       if (t >= wake && t < stop) m.words[t - wake] = w;
     end
 
     m.run();
+    if (verbose)
+      $display("slot %h: wake %0d start %0d end %0d burst %0d+%0d onset %0b n_on %0d phase %0d n_dec %0d n_end %0d entry %h",
+               src, wake, start, stop, burst_at, burst_len, m.onset, m.n_on, m.phase, m.n_dec, m.n_end, m.wb_entry);
     foreach (m.records[i]) expq.push_back(m.records[i]);
     cache_model[src] = m.onset ? m.wb_entry : 64'h0;
     if (m.floor_measured) shadow[4] = 32'(m.floor_new[23:0]);
@@ -758,6 +779,7 @@ module bmrx_tb;
     end_prev = stop;
     wait_timer(wake - 1);
     m = new();
+    m.windows = NUM_WINDOWS;
     m.wake = wake;
     m.start = start;
     m.stop = stop;
@@ -786,12 +808,19 @@ module bmrx_tb;
 
   // a random valid configuration for the next slots
   task automatic random_config();
-    apb_write(A_DELAY, rnd(96, 250));
+    int quiet, margin, shift, gain, deadband, settle_steps;
+    apb_write(A_DELAY, rnd(D_MIN, 250));
     apb_write(A_LEAD, rnd(12, 80));
-    apb_write(A_DET, {16'h0, 8'(rnd(0, 3) == 0 ? 0 : rnd(1, 12)), 1'b0, 3'(rnd(1, 4)), 4'(rnd(0, 4))});
+    quiet = (rnd(0, 3) == 0) ? 0 : rnd(1, 12);
+    margin = rnd(1, 4);
+    shift = rnd(0, 4);
+    apb_write(A_DET, {16'h0, 8'(quiet), 1'b0, 3'(margin), 4'(shift)});
     apb_write(A_FLOOR, rnd(128, 4096));
     apb_write(A_TARGET, rnd(16'h8000, 20'h60000));
-    apb_write(A_LOOP, {16'h0, 8'(rnd(8'h40, 8'h9F)), 1'b0, 3'(rnd(1, 5)), 1'b0, 3'(rnd(0, 7))});
+    gain = rnd(8'h40, 8'h9F);
+    deadband = rnd(1, 5);
+    settle_steps = rnd(0, 7);
+    apb_write(A_LOOP, {16'h0, 8'(gain), 1'b0, 3'(deadband), 1'b0, 3'(settle_steps)});
     await_delay();
   endtask
 
@@ -816,10 +845,14 @@ module bmrx_tb;
   task automatic checked_slot(logic [7:0] src, int len, int amp, bit gaps = 0);
     bmrx_tb_ref m;
     longint start, burst_at;
+    int burst_len, noise;
     logic [63:0] entry;
     start = timer + longint'(shadow[2][7:0]) + 150;
-    burst_at = 8 * (start + rnd(-8, 16 * len - 8)) + rnd(0, 7);
-    m = plan_slot(src, start, len, burst_at, rnd(64, 16 * 8 * len), amp, rnd(0, 3), gaps);
+    burst_at = 8 * (start + rnd(-8, 16 * len - 8));
+    burst_at += rnd(0, 7);
+    burst_len = rnd(64, 16 * 8 * len);
+    noise = rnd(0, 3);
+    m = plan_slot(src, start, len, burst_at, burst_len, amp, noise, gaps);
     sd_push(descriptor(len, start, src));
     wait_timer(m.stop + d_active + 40);
     if (expq.size() != 0) fail($sformatf("%0d expected east-port words not seen", expq.size()));
@@ -849,7 +882,7 @@ module bmrx_tb;
         apb(0, addr, '0, 4'h0, 0, r, err, ab);
       end else begin
         case (rnd(0, 5))
-          0: begin addr = A_DELAY; v = rnd(96, 250); end
+          0: begin addr = A_DELAY; v = rnd(D_MIN, 250); end
           1: begin addr = A_LEAD; v = rnd(16, 64); end
           2: begin addr = A_DET; v = 32'(rnd64()); end
           3: begin addr = A_TARGET; v = 32'(rnd64()); end
@@ -1047,7 +1080,7 @@ module bmrx_tb;
     longint t0;
     bmrx_tb_ref m;
     logic [63:0] entry;
-    int index;
+    int index, len, amp;
     logic [11:0] rw_regs[9];
     rw_regs = '{A_DELAY, A_LEAD, A_DET, A_FLOOR, A_TARGET, A_LOOP, A_CADDR, A_CWLO, A_CWHI};
 
@@ -1117,7 +1150,7 @@ module bmrx_tb;
       v = 32'(rnd64());
       strb = 4'(rnd(0, 15));
       if (rw_regs[index] == A_DELAY) begin
-        v[7:0] = 8'(rnd(96, 250));
+        v[7:0] = 8'(rnd(D_MIN, 250));
         strb[0] = 1'b1;
       end
       apb_write(rw_regs[index], v, strb);
@@ -1146,11 +1179,11 @@ module bmrx_tb;
     apb_write(A_DELAY, 32'd200);
     await_delay();
     apb_write_error(A_DELAY, 32'd0);
-    apb_write_error(A_DELAY, 32'd95);
+    apb_write_error(A_DELAY, D_MIN - 1);
     apb_write_error(A_DELAY, 32'd251);
     apb_write_error(A_DELAY, 32'hFF);
     apb_expect(A_DELAY, 32'h00C8_00C8);
-    apb_write(A_DELAY, 32'd96);
+    apb_write(A_DELAY, D_MIN);
     await_delay();
     apb_write(A_DELAY, 32'd250);
     await_delay();
@@ -1166,8 +1199,21 @@ module bmrx_tb;
       wait_core(rnd(1, 200));
     end
 
+    // a slot whose wake after the gap is not before its end is dropped
+    begin
+      longint start;
+      start = timer + longint'(shadow[2][7:0]) + 150;
+      m = plan_slot(8'h36, start, 4, 8 * (start + 10), 300, 50, 2);
+      sd_push(descriptor(4, start, 8'h36));
+      sd_push(descriptor(1, m.stop, 8'h37));
+      cnt_late = (cnt_late < 255) ? cnt_late + 1 : 255;
+      wait_timer(m.stop + d_active + 40);
+      if (expq.size() != 0) fail($sformatf("%0d expected words of slot 36 not seen", expq.size()));
+    end
+    check_counters();
+
     // late and empty descriptors, then LATE_DROPS saturates
-    apb_write(A_DELAY, 32'd96);
+    apb_write(A_DELAY, D_MIN);
     await_delay();
     sd_push(descriptor(2, timer - 3, 8'h30));
     sd_push(descriptor(0, timer + 500, 8'h31));
@@ -1184,13 +1230,14 @@ module bmrx_tb;
     read_cache(8'h44, entry);
     if (entry !== cache_model[8'h44]) fail($sformatf("entry 44 reads %h, written %h", entry, cache_model[8'h44]));
     end_prev = -1;
-    m = plan_slot(8'h44, timer + 200, 1, 0, 0, 0, 0);
+    m = plan_slot(8'h44, timer + longint'(shadow[2][7:0]) + 200, 1, 0, 0, 0, 0);
     sd_push(descriptor(1, m.start, 8'h44));
     wait_timer(m.stop + 40);
     if (m.onset) fail("bench error: a quiet slot has an onset");
     read_cache(8'h44, entry);
     if (entry !== 64'h0) fail($sformatf("entry 44 reads %h after a slot without an onset", entry));
     check_counters();
+    apb_write(A_FLOOR, 32'h400);
 
     // seeded slot, then two slots of one source closer than D plus the lead
     write_cache(8'h21, {31'h0, 1'b1, 3'h0, 5'd3, 16'd900, 8'h6A});
@@ -1199,9 +1246,12 @@ module bmrx_tb;
     begin
       bmrx_tb_ref a, b;
       longint start;
-      start = timer + 150;
+      start = timer + longint'(shadow[2][7:0]) + 150;
       a = plan_slot(8'h33, start, 2, 8 * (start + 4), 160, 60, 2);
-      b = plan_slot(8'h33, a.stop + 24 + longint'(shadow[2][7:0]), 2, 8 * (a.stop + 24 + longint'(shadow[2][7:0]) + 2), 200, 30, 2);
+
+      // the gap sets the second wake, with a burst already on there
+      start = a.stop + 16 + longint'(shadow[2][7:0]);
+      b = plan_slot(8'h33, start, 2, 8 * (a.stop + 12), 8 * (start - a.stop), 30, 2);
       sd_push(descriptor(2, a.start, 8'h33));
       sd_push(descriptor(2, b.start, 8'h33));
       wait_timer(b.stop + d_active + 40);
@@ -1215,11 +1265,28 @@ module bmrx_tb;
     for (int i = 0; i < 4; i++) begin
       wait_idle();
       random_config();
-      checked_slot(8'(8'h50 + i), rnd(1, 6), rnd(12, 90), i == 3);
+      len = rnd(1, 6);
+      amp = rnd(12, 90);
+      checked_slot(8'(8'h50 + i), len, amp, i == 3);
     end
     check_counters();
     wait_idle();
     if (sd_ready !== 1'b1) fail("sd_ready low with the FIFO empty");
+
+    // the wake keeps the WAKE_LEAD of the cycle that took the descriptor
+    begin
+      longint start;
+      apb_write(A_DET, 32'h0422);
+      apb_write(A_LEAD, 32'd48);
+      start = timer + 600;
+      m = plan_slot(8'h38, start, 2, 8 * (start - 40), 8 * 72, 60, 2);
+      sd_push(descriptor(2, start, 8'h38));
+      wait_core(20);
+      apb_write(A_LEAD, 32'd16);
+      wait_timer(m.stop + d_active + 40);
+      if (expq.size() != 0) fail($sformatf("%0d expected words of slot 38 not seen", expq.size()));
+    end
+    check_counters();
   endtask
 
   // each reset in mid-traffic, from a random state, at each offset of an APB and a descriptor transfer
@@ -1230,6 +1297,8 @@ module bmrx_tb;
     bit err, ab, core_hit, apb_hit, sched_hit, released;
     real t_reset, extra, t_taken;
     logic [63:0] entry;
+    logic [7:0] src;
+    int len, amp;
 
     core_hit = (which == 0 || which == 3);
     sched_hit = (which == 1 || which == 3);
@@ -1250,10 +1319,13 @@ module bmrx_tb;
       // an APB write in flight, then the first access after the release
       begin
         apb(1, A_LEAD, wl_value, 4'hF, 1, r, err, ab);
-        if (ab) begin
+
+        // a write cut by a reset may have reached the core before the reset did
+        if (ab || err) begin
+          if (!core_hit && !apb_hit) fail("WAKE_LEAD write without an APB or core reset ended with PSLVERR");
           alt[2] = wl_value;
           alt_on[2] = 1;
-        end else if (!err) begin
+        end else begin
           shadow[2] = wl_value;
         end
         wait (released);
@@ -1333,7 +1405,10 @@ module bmrx_tb;
     // a burst checked end to end
     random_config();
     strict = 1;
-    checked_slot(8'(8'h80 + rnd(0, 127)), rnd(1, 5), rnd(16, 80));
+    src = 8'(8'h80 + rnd(0, 127));
+    len = rnd(1, 5);
+    amp = rnd(16, 80);
+    checked_slot(src, len, amp);
     check_counters();
     strict = 0;
   endtask
@@ -1358,10 +1433,12 @@ module bmrx_tb;
     logic [31:0] r, lo, hi;
     bit err, ab, is_write;
     logic [7:0] src;
+    longint burst_at;
+    int burst_len, amp;
     int iterations = 0;
 
     wait_timer(300);
-    apb_write(A_DELAY, 32'd96);
+    apb_write(A_DELAY, D_MIN);
     await_delay();
     strict = 1;
     for (int offset = -72; offset <= 28; offset += 4) begin
@@ -1369,9 +1446,16 @@ module bmrx_tb;
       is_write = (iterations % 2 == 0);
       start = timer + 150;
       old_entry = cache_model[src];
-      m = plan_slot(src, start, 2, 8 * (start + rnd(-4, 4)) + rnd(0, 7), rnd(100, 300), rnd(30, 70), 2);
+      burst_at = 8 * (start + rnd(-4, 4));
+      burst_at += rnd(0, 7);
+      burst_len = rnd(100, 300);
+      amp = rnd(30, 70);
+      m = plan_slot(src, start, 2, burst_at, burst_len, amp, 2);
       wb = cache_model[src];
-      apb_entry = {31'h0, 1'b1, 3'h0, 5'(rnd(0, 31)), 16'(rnd(0, 65535)), 8'(rnd(0, 255))};
+      apb_entry = {31'h0, 1'b1, 32'h0};
+      apb_entry[28:24] = 5'(rnd(0, 31));
+      apb_entry[23:8] = 16'(rnd(0, 65535));
+      apb_entry[7:0] = 8'(rnd(0, 255));
       sd_push(descriptor(2, start, src));
       apb_write(A_CADDR, {24'h0, src});
       if (is_write) begin
@@ -1436,6 +1520,7 @@ module bmrx_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     xcheck = $test$plusargs("xcheck");
+    verbose = $test$plusargs("verbose");
     rng = 64'h9E3779B97F4A7C15 * longint'(seed + 1);
     void'(rnd64());
     shadow_reset();

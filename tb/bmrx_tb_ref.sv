@@ -24,6 +24,9 @@ package bmrx_tb_ref_pkg;
     longint       floor_new;
     logic [287:0] records[$];
 
+    // windows in use, of lengths 16, 32, 64 and 128
+    int           windows = 4;
+
     longint       pre[];
     bit           det[];
 
@@ -76,12 +79,13 @@ package bmrx_tb_ref_pkg;
       longint word_d, run_len, j, first, s_last, v, t8, band;
       bit [7:0] codes[$];
       bit [7:0] code;
-      bit any_eval, all_present;
-      bit present[];
-      longint thr_floor[3], thr_power[3];
-      int lengths[3];
+      bit any_eval, all_present, crossing;
+      bit active[], present[];
+      longint thr_floor[4], thr_power, lmax;
+      int lengths[4];
 
-      lengths = '{16, 32, 64};
+      for (int w = 0; w < 4; w++) lengths[w] = 16 << w;
+      lmax = lengths[windows - 1];
       n_words = stop - wake;
       ns = 8 * n_words;
       r = seed_valid ? longint'(seed_power) : 0;
@@ -91,11 +95,12 @@ package bmrx_tb_ref_pkg;
       wb_entry = '0;
 
       // powers and prefix sums, with zero power after the slot for the placement
-      pre = new[ns + 65];
+      pre = new[ns + 129];
       det = new[ns];
+      active = new[n_words];
       present = new[n_words];
       pre[0] = 0;
-      for (longint i = 0; i < ns + 64; i++) begin
+      for (longint i = 0; i < ns + 128; i++) begin
         longint p;
         p = 0;
         if (i < ns)
@@ -105,48 +110,53 @@ package bmrx_tb_ref_pkg;
       end
 
       // detection
-      for (int w = 0; w < 3; w++) begin
-        thr_floor[w] = (floor_f * (lengths[w] / 16)) << margin;
-        thr_power[w] = (r * lengths[w]) >> thr_shift;
-      end
+      for (int w = 0; w < windows; w++)
+        thr_floor[w] = (floor_f << w) + (floor_f << margin);
+      thr_power = (16 * r) >> thr_shift;
       s_d = -1;
       for (longint i = 0; i < ns; i++) begin
         det[i] = 0;
-        for (int w = 0; w < 3; w++)
-          if (energy(i, lengths[w]) > thr_floor[w] && energy(i, lengths[w]) > thr_power[w])
+        for (int w = 0; w < windows; w++)
+          if (energy(i, lengths[w]) > thr_floor[w] && energy(i, lengths[w]) > thr_power)
             det[i] = 1;
         if (det[i] && s_d < 0) s_d = i;
       end
+
+      // active words have a detection, present words end above the shortest window's threshold
       for (longint n = 0; n < n_words; n++) begin
-        present[n] = 0;
+        active[n] = 0;
         for (int k = 0; k < 8; k++)
-          if (det[8*n + k]) present[n] = 1;
+          if (det[8*n + k]) active[n] = 1;
+        present[n] = energy(8*n + 7, 16) > thr_floor[0] && energy(8*n + 7, 16) > thr_power;
       end
 
       // noise floor at the slot start
       lead = start - wake;
-      if (lead >= 8 && lead <= n_words && (s_d < 0 || s_d >= 8 * lead)) begin
+      if (lead >= lmax / 8 && lead <= n_words && (s_d < 0 || s_d >= 8 * lead)) begin
         floor_measured = 1;
-        floor_new = energy(8 * lead - 1, 64) >> 2;
+        floor_new = energy(8 * lead - 1, int'(lmax)) >> (windows - 1);
       end
 
       if (s_d < 0) return;
       onset = 1;
 
       // onset placement
-      lo = s_d - 64;
+      lo = s_d - lmax;
       if (lo < 1) lo = 1;
       hi = s_d + 16;
       if (hi > ns - 17) hi = ns - 17;
       c = s_d;
+      crossing = 0;
       for (longint i = hi; i >= lo; i--)
         if (half(i) && !half(i - 1)) begin
           c = i;
+          crossing = 1;
           break;
         end
       q = 0;
-      for (int i = 1; i <= 3; i++)
-        if (4 * (2 * e16(c) - e16(c + 16)) >= i * (2 * e16(c) - 2 * e16(c - 1))) q++;
+      if (crossing)
+        for (int i = 1; i <= 3; i++)
+          if (4 * (2 * e16(c) - e16(c + 16)) >= i * (2 * e16(c) - 2 * e16(c - 1))) q++;
       o = 4 * (8 * wake + c - 7) - q;
       if (o < 32 * wake) o = 32 * wake;
       n_on = o >> 5;
@@ -159,7 +169,7 @@ package bmrx_tb_ref_pkg;
       if (quiet > 0) begin
         run_len = 0;
         for (longint n = word_d + 1; n < stop; n++) begin
-          run_len = present[n - wake] ? 0 : run_len + 1;
+          run_len = active[n - wake] ? 0 : run_len + 1;
           if (run_len == quiet) begin
             n_end = n;
             break;
