@@ -237,3 +237,97 @@ included, uses 0.114 um. The platform gives M8 and M9 no resistance, so
 every stage after the floorplan sets them to 8.4 and 8.9 mOhm a square
 for drop analysis. The grid check passes on VDD and VSS with every macro
 supply pin connected. Static IR drop has not been analysed yet.
+
+Clock tree
+----------
+
+clk_core enters at the centre of the north edge. Its clock mux
+(u_mux_core) stands in the top row under the pin, and the root buffer
+(BUFx12f) in the row below it. The root buffer drives a short trunk that
+ends on five equal loads at one tap point, three rows lower: the four
+regional clock gates, placed as two mirrored pairs about the pin's axis,
+and the buffer of the ungated branch under them. All of these lie in the
+gate cluster's fence and are fixed in place. The trunk is built by the
+clock tree script itself, so the tree builder never buffers it again.
+
+Below each gate and below the ungated buffer the tree builder makes a
+subtree of its own, with clock wires estimated on M5 and LVT buffers. The
+fences are lifted while it runs, because it places no buffer inside a
+region, and every new buffer then joins the fence in which it stands.
+clk_sched and pclk get small trees of their own below their muxes.
+scan_clk reaches the three muxes directly and, in shift mode, runs
+through the same trees.
+
+The macros' clock pins are held out of the tree builder, which would
+give them a tree of their own. Each macro then gets a leaf buffer beside
+the leaf buffer of its nearest register, on the same parent net, and that
+buffer is sized so that the macro's clock arrives with its registers'.
+The regfiles hang on the replay subtree, the cache on the ungated
+branch, with no planned lead.
+
+The subtrees differ in depth and span, so each one is padded under its
+gate with BUFx4 cells, one at a time, until the middle of its arrival
+range is within 4 ps of the latest subtree or of half a pad. The pads stay
+in the gate cluster. The trunk, the pads and the macro buffers are kept
+out of later repair.
+
+The figures below are the late rising arrivals at the slow corner, on
+the extracted routed layout, counted from the clk_core port.
+
+.. list-table:: clk_core tree after routing
+   :header-rows: 1
+
+   * - Quantity
+     - Value (ps)
+     - Limit (ps)
+   * - pin to each regional gate
+     - 67.8 to 68.2
+     - 160
+   * - spread among the four gates
+     - 0.4
+     - 20
+   * - insertion, input stage, estimator and detector
+     - 278.9 to 285.4
+     -
+   * - insertion, replay (macros 291.5 to 303.0)
+     - 274.2 to 303.0
+     -
+   * - insertion, gain
+     - 300.7 to 305.7
+     -
+   * - insertion, output
+     - 291.4 to 293.7
+     -
+   * - insertion, ungated (cache 295.8)
+     - 288.0 to 295.8
+     -
+   * - insertion, every flop and macro clock pin
+     - 274.2 to 305.7
+     - 350
+   * - skew over the whole domain, macros included
+     - 31.5
+     - 80
+
+Routing
+-------
+
+Signals route on M2 to M7, clocks on M4 to M7. Global routing ends
+without overflow. Its tightest spot lies at the mouth of the control band
+beside the cache, at about 120% of what detailed routing fills with ease,
+and under 1% of the die is above 100%.
+
+The regfiles' M4 pins end 24 nm short of the macros' own M4 supply
+stripes. A via dropped onto such a pin from M5 puts its M4 enclosure on
+a stripe, which gave over a thousand shorts and spacing faults along the
+pin edges. While detailed routing runs, an M5 blockage 0.12 um wide runs
+along each macro's pin edge, so that the router enters the pins on M4
+from the channel. The blockages are removed before the database is
+written.
+
+After the tree and again on the global routes, setup is repaired at the
+slow corner and hold at the fast corner, with both corners loaded and
+the macros' typical Liberty in each. Hold repair uses the HB delay cells
+and leaves a margin of 5 ps. The slew limit is repaired once more after
+hold repair, because hold cells on the long nets into the macros broke
+it. The rows are filled with plain filler cells of each threshold
+voltage, since decaps laid after routing can break spacing to the wires.

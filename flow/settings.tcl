@@ -117,3 +117,37 @@ set place_target_wns -44
 
 # pictures
 set image_resolution 0.1
+
+# corners for clock tree, routing and repair: slow for setup, fast for hold, macros typical in both
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set layout_threads 8
+
+# clock tree
+set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$results_dir/3_2_stitch.odb"}]
+set cts_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_pad_buffer BUFx4_ASAP7_75t_L
+set cts_macro_buffer BUFx8_ASAP7_75t_L
+set cts_macro_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_subtree_skew 35
+set cts_gated_branches {u_cg_detect u_cg_replay u_cg_gain u_cg_output}
+set cts_root_mux u_mux_core
+set cts_small_trees {u_mux_sched u_mux_pclk}
+set cts_macro_clock_pins {rclk wclk clk}
+set cts_hold_margin 5
+set cts_pad_tolerance 4
+set cts_pad_rounds 12
+set cts_setup_margin 0
+
+# routing
+set grt_setup_margin 0
+set grt_hold_margin 5
+set route_end_iterations 64
+set route_seed 0
+set route_pin_edge_keepout 0.06
+
+# finish and ECO
+set finish_fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
+set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_hold_margin 0
