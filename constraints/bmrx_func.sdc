@@ -36,10 +36,10 @@ set_input_delay {*}$core -min 0 [get_ports {conv_data[*] conv_valid}]
 set_output_delay {*}$core -max 400 [get_ports {eq_*}]
 set_output_delay {*}$core -min 0 [get_ports {eq_*}]
 
-# scan chain outputs, clk_core
-# scan_out carries shift data only, so in functional mode it simply gets the equalizer outputs' budget
-set_output_delay {*}$core -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan chain outputs of the six clk_core chains
+# scan_out carries shift data only, so in functional mode each output gets the budget of its chain's domain
+set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
 # slot descriptor port, clk_sched
 set sched [at_mean_arrival clk_sched]
@@ -47,6 +47,9 @@ set_input_delay {*}$sched -max 1800 [get_ports {sd_data[*] sd_valid}]
 set_input_delay {*}$sched -min 0 [get_ports {sd_data[*] sd_valid}]
 set_output_delay {*}$sched -max 1800 [get_ports sd_ready]
 set_output_delay {*}$sched -min 0 [get_ports sd_ready]
+# the clk_sched scan chain ends on scan_out[6]
+set_output_delay {*}$sched -max 1800 [get_ports {scan_out[6]}]
+set_output_delay {*}$sched -min 0 [get_ports {scan_out[6]}]
 
 # APB port, pclk
 set apb [at_mean_arrival pclk]
@@ -56,6 +59,9 @@ set_input_delay {*}$apb -max 4500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+# the pclk scan chain ends on scan_out[7]
+set_output_delay {*}$apb -max 4500 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # clk_core and clk_sched are asynchronous and meet only in the descriptor FIFO's Gray pointers and in
 # synchronizers, so their paths are bounded to one core period instead of being timed between unrelated edges
