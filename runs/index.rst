@@ -35,3 +35,12 @@ corner.
      - 0.097 (placement)
      - not run
      - 9,796
+   * - r03
+     - 2da8f78
+     - routed, GDS
+     - +20.5 (sign-off)
+     - 0
+     - +1.8 func, -80.2 shift (FF)
+     - 0 (global route)
+     - 0 signal, 72 to 262 supply (router)
+     - 9,984 (58.2%)
