@@ -31,6 +31,7 @@ all: place
 include tools/tools.mk
 include Makefile.flow
 include Makefile.dft
+include Makefile.checks
 include tools/sim.mk
 
 cases:

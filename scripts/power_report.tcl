@@ -1,0 +1,42 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# typical corner
+set typical_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
+                 SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib} {
+    lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+lappend typical_libs \
+  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach lib $typical_libs {
+  read_liberty $lib
+}
+
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $func_sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics
+source $rc_script
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
+
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+report_activity_annotation
+report_power
+report_power -format json > $::env(POWER_JSON)
