@@ -88,7 +88,8 @@
       "+test=resets_core +seed=4",
       "+test=resets_side +seed=2",
       "+test=resets_side +seed=5",
-      "+test=cache_race +seed=3"
+      "+test=cache_race +seed=3",
+      "+test=detector"
     ]
   },
   "spec": "doc/plan.rst",

@@ -221,6 +221,15 @@ read with them. ``+xcheck`` on a case run also runs this reading on the
 case's input and prints where it departs from the case's own expected
 words. On every model case it gives the case's words exactly.
 
+Most directed slots carry a burst of random amplitude over random noise.
+Where a rule is tested at its edge, the bench places exact samples
+instead: valid words of zero samples from four words before the wake to
+eight words after the slot end, and bursts whose samples are exactly +A or
+-A on every component, with some components of the first sample at 0. The
+bench then checks that its own reading puts the slot where the test needs
+it (a crossing or none, its phase and quarter count, the onset and end
+words), so a bench error cannot pass as a weaker test.
+
 Runs
 ----
 
@@ -262,13 +271,41 @@ the reset under test.
    * - ``+test=resets_side +seed=2`` and ``+seed=5``
      - rst_sched_n alone and rst_apb_n alone in the same way; registers
        kept, the APB write abandoned, refused or done, then a burst checked
-       end to end
+       end to end; last, writes of WAKE_LEAD, DET_CFG, LOOP_CFG and
+       CACHE_ADDR whose setup phase starts one pclk cycle after rst_apb_n
+       is asserted (the core half is then in reset, the pclk half not yet),
+       which must end with PSLVERR or be abandoned and leave the register
+       unchanged
    * - ``+test=cache_race +seed=3``
      - an APB cache write and an APB cache read of a source at 26 offsets
        from 72 cycles before to 28 cycles after its slot end: the entry
        is the write-back or the APB entry as the order of the two
        requires, never a mix, and a read gives the old entry or the
        write-back
+   * - ``+test=detector``
+     - exact samples at the edges of the detection rules: four
+       back-to-back slots of 16 cycles, 48 cycles apart, each with its
+       onset in the last three words, where no crossing lies in the search
+       range (``c = s_d``); eight slots with the crossing at each phase
+       and the two sides of the first quarter test 20 apart (7180
+       against 7200, from a FLOOR of 3605 and a first sample of three
+       components at 30, then 30), so ``q`` is 0; and a 16-sample pulse
+       seen only in its last sample, a quiet word and a burst, with QUIET
+       of 1 and FLOOR_MARGIN of 0, whose onset falls one word after the
+       end word, so both markers are on the onset word
+
+The four late onsets are 48 cycles apart while the replay region runs,
+so the buffer addresses of their detection words take all four values
+of address bits 5 and 4.
+
+The BURSTS field of COUNTERS is not driven to its upper half by any run.
+Bit 15 is first set by burst 32,768, and a slot holds at most one burst
+and lasts at least 40 cycles (16 words and the wake gap), so that takes
+at least 1.31 million clk_core cycles (1.17 ms) of slots. That is about
+five times the simulated time of all other runs together (about 220 us),
+at full activity, and the gate-level runs repeat every run, so no run
+checks the counter's top bit or its saturation. A mutant that only
+changes that bit survives for this reason.
 
 A run ends with BENCH PASS, or with BENCH FAIL after the errors it found
 (at most 12 are listed). A watchdog ends a run after 200 us of simulated
@@ -393,3 +430,94 @@ reason, fails the target.
      - both checks on the bad case, which they must fail
    * - ``make scan``
      - ``scan-shift`` and ``scan-bad``
+
+Own checks
+----------
+
+Sign-off judges timing, layout, IR drop and function. The clock targets,
+the idle power and the SLVT share are measured by the project's own
+scripts, on the latest layout database (the routed one when it exists,
+else the tree, else the placement). Each check writes a report in
+``build/checks/`` and exits non-zero when a target is missed or a figure
+can't be measured. Its make target reruns only when the content of its
+inputs changes, and a failed check runs again at every call.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Limits
+   * - ``make clock-report``
+     - ``scripts/clock_report.tcl``
+     - pin to each regional gate at most 160 ps, spread among the four at
+       most 20 ps, insertion delay at most 350 ps, skew at most 80 ps,
+       setup slack of every gate enable at least 0
+   * - ``make power-ratio``
+     - ``scripts/power_ratio.py``
+     - standard-cell power with no slot scheduled at most 15% of full load
+   * - ``make vt-share``
+     - ``scripts/vt_share.py``
+     - SLVT at most 28% of the standard cells
+
+Clock report
+~~~~~~~~~~~~
+
+The clock report is also the clock view handed to chip integration
+(``build/checks/clock_report.txt``). It reads the database as DEF at the
+slow corner, sources the func SDC with the clock tree taken as built and
+propagates every clock. Parasitics come from the SPEF that sign-off
+extracts from the routed database, and are estimated from the placement
+when there is none or when it is older than the database. A SPEF that
+leaves any driver without parasitics fails the check, because the
+latencies would then be too short.
+
+Every latency is the late arrival of the rising clk_core edge at the pin,
+with the SDC's derates. The trunk runs from the clk_core pin to the tap
+point, which is the last pin common to the clock paths of the four gates.
+The pin-to-gate delay is the latency at the clock input of each gate's
+ICG cell, and the enable slack is the setup slack at its ENA pin. The
+sinks are the clock pins of every clk_core register and the rclk, wclk
+and clk pins of the memories. A sink belongs to the region of the gate in
+whose fan-out it lies, through buffers and inverters, or else to the
+ungated branch. The report gives the latency of every memory clock pin,
+the smallest and largest latency of each region, and for the whole domain
+the insertion delay (the largest latency) and the skew (largest less
+smallest). clk_sched and pclk are reported the same way without a limit.
+A gate or region that is not found, or a sink that clk_core does not
+reach, fails the check. A placed database has no clock tree yet, so its
+report shows the unbuffered clock nets and fails.
+
+``make clock-report-bad`` runs the report with
+``tests/cases/clock_bad/settings.tcl``, which lowers the insertion limit
+to 1 ps, and passes only when the report fails with that miss.
+
+Idle power
+~~~~~~~~~~
+
+The layout database is written out as a gate-level netlist, which the
+simulator runs with the kit's cell models and the memory models of the
+testbench. The kit models only the RVT cells, so each LVT and SLVT cell is
+simulated by the RVT cell of the same function. The testbench runs
+``+test=workload`` unchanged, inside a harness (``tools/power/``) that
+dumps the activity of every net of the design over one window as VCD and
+then ends the run. A first run gives the windows from the testbench's
+figures ``idle_start_ns`` to ``idle_end_ns`` (no slot scheduled) and
+``load_start_ns`` to ``load_end_ns`` (the longest burst at full rate), and
+must end with BENCH PASS. The power of each window is then reported at the
+typical corner, the default of sign-off's power check, from the database
+with its parasitics, as for the clock report, and every pin must be
+annotated from the VCD. Clocks are propagated once the tree is built and
+ideal before. The standard-cell power is the total less the memories, and
+includes the clock tree. The ratio is the idle figure over the full-load
+figure (``build/checks/power_ratio.txt``).
+
+SLVT share
+~~~~~~~~~~
+
+The share counts the instances of the DEF whose cell name ends in the
+SLVT tag (``_ASAP7_75t_SL``). The memories are not counted. The share is
+given both over the logic cells and over all standard cells, with the
+tap, filler and decap cells, and both are held to the limit.
+``make vt-share-bad`` runs the script with a limit of 1% and passes only
+when it fails.

@@ -694,8 +694,7 @@ module bmrx_tb;
   // slots checked against the bench's own reading of the plan
   bit verbose = 0;
 
-  function automatic bmrx_tb_ref plan_slot(logic [7:0] src, longint start, int len, longint burst_at, int burst_len,
-                                           int amp, int noise, bit gaps = 0);
+  function automatic bmrx_tb_ref new_slot(logic [7:0] src, longint start, int len);
     bmrx_tb_ref m;
     longint wake, stop;
     m = new();
@@ -724,9 +723,30 @@ module bmrx_tb;
     m.src = src;
     m.delay = d_active;
     if (!cache_known[src]) fail($sformatf("bench error: cache entry %h unknown", src));
+    end_prev = stop;
+    return m;
+  endfunction
 
-    m.words = new[stop - wake];
-    for (longint t = wake - 4; t < stop + 8; t++) begin
+  // runs the reading on the words already placed in stim and books the results
+  function automatic void finish_slot(bmrx_tb_ref m);
+    m.words = new[m.stop - m.wake];
+    for (longint t = m.wake; t < m.stop; t++) m.words[t - m.wake] = stim_on[t[15:0]] ? stim[t[15:0]] : '0;
+    m.run();
+    if (verbose)
+      $display("slot %h: wake %0d start %0d end %0d onset %0b n_on %0d phase %0d n_dec %0d n_end %0d entry %h",
+               m.src, m.wake, m.start, m.stop, m.onset, m.n_on, m.phase, m.n_dec, m.n_end, m.wb_entry);
+    foreach (m.records[i]) expq.push_back(m.records[i]);
+    cache_model[m.src] = m.onset ? m.wb_entry : 64'h0;
+    if (m.floor_measured) shadow[4] = 32'(m.floor_new[23:0]);
+    if (m.onset) cnt_bursts = (cnt_bursts < 65535) ? cnt_bursts + 1 : 65535;
+    else cnt_missed = (cnt_missed < 255) ? cnt_missed + 1 : 255;
+  endfunction
+
+  function automatic bmrx_tb_ref plan_slot(logic [7:0] src, longint start, int len, longint burst_at, int burst_len,
+                                           int amp, int noise, bit gaps = 0);
+    bmrx_tb_ref m;
+    m = new_slot(src, start, len);
+    for (longint t = m.wake - 4; t < m.stop + 8; t++) begin
       logic [256:0] w;
       w = '0;
       w[256] = (!gaps || rnd(0, 9) != 0);
@@ -745,20 +765,34 @@ module bmrx_tb;
       if (!w[256]) w[255:0] = rnd256();
       stim[t[15:0]] = w;
       stim_on[t[15:0]] = 1;
-      if (t >= wake && t < stop) m.words[t - wake] = w;
     end
-
-    m.run();
-    if (verbose)
-      $display("slot %h: wake %0d start %0d end %0d burst %0d+%0d onset %0b n_on %0d phase %0d n_dec %0d n_end %0d entry %h",
-               src, wake, start, stop, burst_at, burst_len, m.onset, m.n_on, m.phase, m.n_dec, m.n_end, m.wb_entry);
-    foreach (m.records[i]) expq.push_back(m.records[i]);
-    cache_model[src] = m.onset ? m.wb_entry : 64'h0;
-    if (m.floor_measured) shadow[4] = 32'(m.floor_new[23:0]);
-    if (m.onset) cnt_bursts = (cnt_bursts < 65535) ? cnt_bursts + 1 : 65535;
-    else cnt_missed = (cnt_missed < 255) ? cnt_missed + 1 : 255;
-    end_prev = stop;
+    finish_slot(m);
     return m;
+  endfunction
+
+  // exact stimulus: valid words of zero samples, and bursts of +-amp on every component
+  function automatic void stim_zero(longint first, longint last);
+    for (longint t = first; t < last; t++) begin
+      stim[t[15:0]] = {1'b1, 256'h0};
+      stim_on[t[15:0]] = 1;
+    end
+  endfunction
+
+  function automatic void stim_burst(longint first, int count, int amp, int first_comps = 4);
+    for (longint s = first; s < first + count; s++) begin
+      longint t;
+      int k;
+      t = s >> 3;
+      k = int'(s & 7);
+      for (int comp = 0; comp < 4; comp++) begin
+        int x;
+        x = (rnd(0, 1) == 1) ? amp : -amp;
+        if (s == first && comp >= first_comps) x = 0;
+        stim[t[15:0]][64*comp + 8*k +: 8] = 8'(x);
+      end
+      stim[t[15:0]][256] = 1'b1;
+      stim_on[t[15:0]] = 1;
+    end
   endfunction
 
   // the bench's reading of the plan on a model case, compared with the case's own expectation
@@ -1413,6 +1447,28 @@ module bmrx_tb;
     strict = 0;
   endtask
 
+  // writes that start after the APB reset has reached the core half change nothing
+  task automatic writes_in_apb_reset();
+    logic [31:0] r, v;
+    bit err, ab;
+    logic [11:0] regs[4];
+    regs = '{A_LEAD, A_DET, A_LOOP, A_CADDR};
+    foreach (regs[i]) begin
+      v = ~shadow[regs[i][11:2]] & rw_mask(regs[i][11:2]);
+      @(negedge pclk);
+      drive_reset(R_APB, 0);
+      repeat (4) @(posedge clk_core);
+      @(negedge pclk);
+      if (lo_cnt[D_PCLK][R_APB] >= 2) fail("bench error: pclk side already in the APB reset");
+      apb(1, regs[i], v, 4'hF, 1, r, err, ab);
+      if (!ab && !err) fail($sformatf("write to %h started in the APB reset ended without PSLVERR", regs[i]));
+      if ($realtime < t_assert[R_APB] + MIN_LEN[R_APB]) #(t_assert[R_APB] + MIN_LEN[R_APB] - $realtime);
+      drive_reset(R_APB, 1);
+      while (apb_port_hi() < 3) @(negedge pclk);
+      apb_expect(regs[i], shadow[regs[i][11:2]]);
+    end
+  endtask
+
   task automatic test_resets(bit core_side);
     for (int i = 0; i < 16; i++) begin
       int which;
@@ -1420,6 +1476,7 @@ module bmrx_tb;
       else which = (i % 2 == 0) ? 1 : 2;
       reset_iteration(which, i / 2, i < 8 || i % 4 < 2);
     end
+    if (!core_side) writes_in_apb_reset();
     if (first_apb_checks == 0) fail("no APB access was made in the first cycle after a release");
     if (sd_first_checks < 2) fail("no descriptor was offered in the first cycle after a release");
     $display("first-cycle checks: APB %0d, descriptor %0d", first_apb_checks, sd_first_checks);
@@ -1501,6 +1558,71 @@ module bmrx_tb;
     check_counters();
   endtask
 
+  // onset and end placement at the edges of the plan's rules, on exact samples
+  task automatic test_detector();
+    bmrx_tb_ref m;
+    longint stop, word_d, first, c, gap;
+    logic [63:0] entry;
+
+    wait_timer(300);
+    apb_write(A_LEAD, 32'd8);
+    apb_write(A_FLOOR, 32'd896);
+    strict = 1;
+
+    // onsets in the last three words of back-to-back slots, where no crossing lies in the search range
+    stop = timer + 200;
+    for (int i = 0; i < 4; i++) begin
+      m = new_slot(8'(8'h60 + i), stop - 16, 1);
+      stim_zero(m.wake - 4, m.stop + 8);
+      stim_burst(8 * (m.stop - 3) + 1 + 2 * i, 40, 32);
+      finish_slot(m);
+      if (!m.onset || m.crossed) fail($sformatf("bench error: slot %h has a crossing or no onset", m.src));
+      stop += 48;
+    end
+    for (int i = 0; i < 4; i++) sd_push(descriptor(1, stop - 48 * (4 - i) - 16, 8'(8'h60 + i)));
+    wait_timer(stop + d_active + 40);
+    if (expq.size() != 0) fail($sformatf("%0d expected words of the late onsets not seen", expq.size()));
+    check_counters();
+
+    // a crossing at each phase whose first quarter test misses by less than 16
+    wait_idle();
+    apb_write(A_FLOOR, 32'd3605);
+    for (int k = 0; k < 8; k++) begin
+      m = new_slot(8'(8'h68 + k), timer + 120, 4);
+      stim_zero(m.wake - 4, m.stop + 8);
+      stim_burst(8 * (m.start + 4) + k, 8 * 30, 30, 3);
+      finish_slot(m);
+      c = m.crossing_at - 8 * m.wake;
+      gap = 2 * (m.e16(c) - m.e16(c - 1)) - 4 * (2 * m.e16(c) - m.e16(c + 16));
+      if (!m.crossed || m.crossing_at % 8 != k || m.quarter != 0 || gap != 20)
+        fail($sformatf("bench error: slot %h crossing %0d quarter %0d gap %0d", m.src, m.crossing_at, m.quarter, gap));
+      sd_push(descriptor(4, m.start, m.src));
+      wait_timer(m.stop + d_active + 40);
+      if (expq.size() != 0) fail($sformatf("%0d expected words of slot %h not seen", expq.size(), m.src));
+      read_cache(m.src, entry);
+      if (entry !== cache_model[m.src]) fail($sformatf("entry %h reads %h, expected %h", m.src, entry, cache_model[m.src]));
+    end
+    check_counters();
+
+    // a pulse seen only in its last sample, a quiet word, then a burst placed one word after that end
+    wait_idle();
+    apb_write(A_FLOOR, 32'd12400);
+    apb_write(A_DET, 32'h0102);
+    m = new_slot(8'h70, timer + 120, 4);
+    word_d = m.start + 4;
+    first = 8 * word_d - 8;
+    stim_zero(m.wake - 4, m.stop + 8);
+    stim_burst(first, 16, 20);
+    stim_burst(first + 23, 8 * 20, 40);
+    finish_slot(m);
+    if (!m.onset || m.n_dec != word_d + 4 || m.n_on != word_d + 2 || m.n_end != m.n_on)
+      fail($sformatf("bench error: pulse slot onset %0d end %0d, detection word %0d", m.n_on, m.n_end, word_d));
+    sd_push(descriptor(4, m.start, m.src));
+    wait_timer(m.stop + d_active + 40);
+    if (expq.size() != 0) fail($sformatf("%0d expected words of slot %h not seen", expq.size(), m.src));
+    check_counters();
+  endtask
+
   // watchdog
   real watchdog_ns = 200000.0;
 
@@ -1543,6 +1665,7 @@ module bmrx_tb;
       "resets_core": test_resets(1);
       "resets_side": test_resets(0);
       "cache_race": test_cache_race();
+      "detector": test_detector();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -16,7 +16,9 @@ package bmrx_tb_ref_pkg;
     logic [256:0] words[];
 
     // results
-    bit           onset;
+    bit           onset, crossed;
+    longint       crossing_at;
+    int           quarter;
     longint       n_on, n_end, n_dec;
     int           phase;
     bit [63:0]    wb_entry;
@@ -91,6 +93,7 @@ package bmrx_tb_ref_pkg;
       r = seed_valid ? longint'(seed_power) : 0;
       records.delete();
       onset = 0;
+      crossed = 0;
       floor_measured = 0;
       wb_entry = '0;
 
@@ -157,6 +160,9 @@ package bmrx_tb_ref_pkg;
       if (crossing)
         for (int i = 1; i <= 3; i++)
           if (4 * (2 * e16(c) - e16(c + 16)) >= i * (2 * e16(c) - 2 * e16(c - 1))) q++;
+      crossed = crossing;
+      crossing_at = 8 * wake + c;
+      quarter = int'(q);
       o = 4 * (8 * wake + c - 7) - q;
       if (o < 32 * wake) o = 32 * wake;
       n_on = o >> 5;
