@@ -40,9 +40,9 @@ cases:
 model-test:
 	python3 model/test_model.py
 
-# the function checks that CI runs: lock, design, bench and mutants
+# the function checks that CI runs: lock, design, bench, mutants and coverage
 bench-signoff:
-	signoff run signoff/bmrx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
+	signoff run signoff/bmrx.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
 
 clean:
 	rm -rf $(BUILD)/*
@@ -79,3 +79,11 @@ ci:
 	$(MAKE) scan
 	$(MAKE) eq-placed
 	$(MAKE) early
+
+# the whole sign-off, outside CI: every stage from the sources to GDS, the
+# sign-off command and the project's own checks; a failure is the next work
+signoff:
+	$(MAKE) route
+	$(MAKE) check-floorplan scan xprop xprop-bad
+	signoff run signoff/bmrx.toml -j $(THREADS) --out $(BUILD)/signoff/bmrx
+	$(MAKE) checks
