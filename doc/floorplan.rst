@@ -166,6 +166,26 @@ and takes 12.3 um of the edge, so the 257 west pins span 98.3 um and the
 tracks, and it is reduced to fit should a smaller core leave the edge
 too short.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every port that switches in some mode meets a single buffer inside the
+block. The buffers are inserted as BUFx2 before global placement, and
+repair may size them later. An output buffer joins the fence of its
+driver, and an input buffer the fence of its loads where they all lie in
+one, so the west and east bus buffers are placed in the detect and
+output regions beside their pins. The others stay in the open control
+band.
+
+scan_en is held constant in functional mode, which port buffering skips,
+so it gets its buffer separately, and its tree to the 10,178 scan flops
+is built in the same repair that buffers the other nets after global
+placement. clk_core, clk_sched and pclk each drive only their own clock
+mux and get no buffer. scan_clk drives all three muxes, so it keeps its
+buffer, which is made a BUFx4 and kept out of repair, because functional
+mode does not declare scan_clk as a clock and repair would size it as
+data.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -238,6 +258,14 @@ every stage after the floorplan sets them to 8.4 and 8.9 mOhm a square
 for drop analysis. The grid check passes on VDD and VSS with every macro
 supply pin connected. Static IR drop has not been analysed yet.
 
+Where an M9 strap straddles the edge of a macro grid, the rails of the
+rows beside the macro reach under it. Their via stacks to M9 would put
+V8 cuts into the via array of the macro's M8 strap, which breaks the cut
+spacing, and their small M8 pads would leave notches in the strap. The
+grid script therefore takes out every rail stack whose V8 via comes
+within 0.2 um of an M8 strap, 540 via and pad shapes in all. Each of
+these rails still reaches M9 at the next strap of its net, 5.4 um away.
+
 Clock tree
 ----------
 
@@ -271,50 +299,69 @@ range is within 4 ps of the latest subtree or of half a pad. The pads stay
 in the gate cluster. The trunk, the pads and the macro buffers are kept
 out of later repair.
 
-The figures below are the late rising arrivals at the slow corner, on
-the extracted routed layout, counted from the clk_core port.
+The clk_sched and pclk trees reach only 145 and 90 registers, and left
+alone they are 160 to 190 ps shorter than the clk_core tree. That does
+not matter in functional mode, where every crossing between the domains
+is bounded without regard to clock latency. In shift mode, however, one
+clock runs through all three trees, and the early capture of the short
+trees would make hundreds of shift paths between the domains miss hold,
+the APB read data at the outputs too. Each small tree is therefore padded at
+its root with a chain of BUFx4 cells, placed at the centre of its
+registers, until the middle of its arrival range is within 4 ps of the
+clk_core target or of half a pad. This takes six to eight pads a tree.
+The same cell as in the clk_core pads keeps the trees in step across the
+corners.
 
-.. list-table:: clk_core tree after routing
+The figures below are the late rising arrivals at the slow corner, on
+the extracted final layout, counted from each clock's port.
+
+.. list-table:: Clock trees after routing
    :header-rows: 1
 
    * - Quantity
      - Value (ps)
      - Limit (ps)
    * - pin to each regional gate
-     - 67.8 to 68.2
+     - 67.6 to 68.0
      - 160
    * - spread among the four gates
      - 0.4
      - 20
    * - insertion, input stage, estimator and detector
-     - 278.9 to 285.4
+     - 279.1 to 286.2
      -
-   * - insertion, replay (macros 291.5 to 303.0)
-     - 274.2 to 303.0
+   * - insertion, replay (macros 287.7 to 294.6)
+     - 278.8 to 294.6
      -
    * - insertion, gain
-     - 300.7 to 305.7
+     - 289.9 to 294.6
      -
    * - insertion, output
-     - 291.4 to 293.7
+     - 296.8 to 299.2
      -
-   * - insertion, ungated (cache 295.8)
-     - 288.0 to 295.8
+   * - insertion, ungated (cache 295.0)
+     - 288.0 to 295.0
      -
-   * - insertion, every flop and macro clock pin
-     - 274.2 to 305.7
+   * - insertion, every clk_core flop and macro clock pin
+     - 278.8 to 299.2
      - 350
-   * - skew over the whole domain, macros included
-     - 31.5
+   * - skew over the clk_core domain, macros included
+     - 20.4
      - 80
+   * - insertion, clk_sched (145 flops, 6 pads)
+     - 272.5 to 273.9
+     -
+   * - insertion, pclk (90 flops, 7 pads)
+     - 282.4 to 283.9
+     -
 
 Routing
 -------
 
 Signals route on M2 to M7, clocks on M4 to M7. Global routing ends
 without overflow. Its tightest spot lies at the mouth of the control band
-beside the cache, at about 120% of what detailed routing fills with ease,
-and under 1% of the die is above 100%.
+beside the cache, at about 130% of what detailed routing fills with ease,
+and under 3% of the die is above 100%.
 
 The regfiles' M4 pins end 24 nm short of the macros' own M4 supply
 stripes. A via dropped onto such a pin from M5 puts its M4 enclosure on
@@ -324,10 +371,18 @@ along each macro's pin edge, so that the router enters the pins on M4
 from the channel. The blockages are removed before the database is
 written.
 
-After the tree and again on the global routes, setup is repaired at the
-slow corner and hold at the fast corner, with both corners loaded and
-the macros' typical Liberty in each. Hold repair uses the HB delay cells
-and leaves a margin of 5 ps. The slew limit is repaired once more after
-hold repair, because hold cells on the long nets into the macros broke
-it. The rows are filled with plain filler cells of each threshold
-voltage, since decaps laid after routing can break spacing to the wires.
+From the tree on, every stage times four scenes: functional mode at the
+slow and the fast corner, and shift mode at both, with the macros'
+typical Liberty in each. After the tree and again on the global routes,
+setup is repaired in functional mode at the slow corner, and hold in both
+modes at both corners, so that shift hold between the clock domains is
+closed in layout as well. Hold repair uses the HB delay cells and leaves
+a margin of 5 ps. The slew limit is repaired once more after hold
+repair, because hold cells on the long nets into the macros broke it.
+The rows are filled with plain filler cells of each threshold voltage,
+since decaps laid after routing can break spacing to the wires.
+
+The ECO stage is the last one. It extracts the routed layout, repairs
+whatever still misses timing or a limit, routes the change, and writes
+the DEF and the netlist before the final extraction. Its DEF and GDS are
+the layout that sign-off judges.

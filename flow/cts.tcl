@@ -151,9 +151,9 @@ foreach inst [$block getInsts] {
     }
   }
   set parent [[$leaf findITerm A] getNet]
-  set name clk_macro_[llength $macro_buffers]
+  set name clk_macro_buffer_[llength $macro_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block clk_macro_[llength $macro_buffers]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
@@ -178,7 +178,7 @@ foreach {name region} $macro_buffer_regions {
 detailed_placement
 
 # each macro buffer takes the size that brings its macro closest to the registers of its parent
-set_propagated_clock [all_clocks]
+propagate_clocks
 set errors {}
 foreach size $cts_macro_buffer_sizes {
   foreach name $macro_buffers {
@@ -209,7 +209,7 @@ foreach name $macro_buffers {
 }
 detailed_placement
 
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 report_clock_tree "cts: built"
 
@@ -265,6 +265,51 @@ for {set round 0} {$round < $cts_pad_rounds} {incr round} {
     }
   }
 }
+puts "cts: [llength $pad_cells] pad buffers on clk_core"
+
+# scan_clk runs through all three trees in shift, and the clk_sched and pclk trees are far shorter than
+# clk_core's, so each gets a chain of pads at its root, beside its registers, until its middle arrival
+# meets clk_core's
+proc small_tree_middle {mux} {
+  global block
+  return [dict get [branch_figures [clock_sinks [output_net [$block findInst $mux/u_cell]]]] middle]
+}
+
+foreach mux $cts_small_trees {
+  set driver [$block findInst $mux/u_cell]
+  set sinks [clock_sinks [output_net $driver]]
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set box [[$sink getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $sinks]}]
+  }
+  set name clk_pad_[string map {u_mux_ ""} $mux]
+  set step 0.0
+  set added 0
+  for {set round 0} {$round < $cts_pad_rounds} {incr round} {
+    set middle [small_tree_middle $mux]
+    set gap [expr {$target - $middle}]
+    if {$gap <= max($cts_pad_tolerance, $step / 2)} {
+      break
+    }
+    set count [expr {$step > 0 ? max(1, round($gap / $step)) : 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set pad [insert_buffer -net [[output_net $driver] getName] -buffer_cell $cts_pad_buffer -buffer_name $name \
+        -net_name $name -location [list $x $y]]
+      lappend pad_cells [get_full_name $pad]
+    }
+    incr added $count
+    adopt_new_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {max(1.0, ([small_tree_middle $mux] - $middle) / $count)}]
+  }
+  puts [format "cts: %s tree padded with %d pads, middle arrival %.1f ps against %.1f" $mux $added \
+    [small_tree_middle $mux] $target]
+}
+
 set_dont_touch [get_cells [concat [list [$root_buffer getName] $cts_ungated_buffer] $pad_cells $macro_buffers]]
 estimate_parasitics -placement
 report_clock_tree "cts: padded"
@@ -272,8 +317,8 @@ puts "cts: [llength $pad_cells] pad buffers"
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_constraints
+propagate_clocks
 estimate_parasitics -placement
 report_layout_timing "cts: before repair"
 

@@ -4,10 +4,11 @@ source [file dirname [info script]]/layout_procs.tcl
 set ::clock_tree_built 1
 set start [clock seconds]
 load_layout $results_dir/6_final.odb
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # the routed database as it stands, written before extraction drops the router's patches
 save_stage 7_eco
+write_verilog -remove_cells $finish_fill_cells $results_dir/7_eco.v
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_layout_timing "eco: before"
 
@@ -30,9 +31,12 @@ if {$setup_failing + $hold_failing + $limits_broken > 0} {
   check_placement
   detailed_route -output_drc $results_dir/7_eco_drc.rpt
   save_stage 7_eco
+  write_verilog -remove_cells $finish_fill_cells $results_dir/7_eco.v
   extract_parasitics -for_timing -ext_model_file $extraction_rules
   report_layout_timing "eco: after"
 } else {
   puts "eco: nothing to repair"
 }
+report_clock_tree "eco: final"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "eco: [expr {[clock seconds] - $start}] s in all"

@@ -4,7 +4,7 @@ source [file dirname [info script]]/layout_procs.tcl
 set ::clock_tree_built 1
 set start [clock seconds]
 load_layout $results_dir/5_2_route.odb
-set_propagated_clock [all_clocks]
+propagate_clocks
 
 # plain fillers only, since decaps laid after routing can break spacing to the wires
 filler_placement $finish_fill_cells

@@ -34,10 +34,11 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# late arrival of the rising clock edge at the slow corner
+# late arrival of the rising functional clock edge at the slow corner
+# the pin's property would give the latest over all scenes, scan_clk in shift included
 proc clock_arrival {iterm} {
-  set value [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
-  if {$value == "" || $value == "INF" || $value == "-INF" || abs($value) > 1e6} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins [iterm_name $iterm]]}
+  if {![regexp {\((\S+) \^\) r [-\d.]+:([-\d.]+)} $text -> clock value] || $clock == "scan_clk"} {
     return ""
   }
   return $value
@@ -111,7 +112,7 @@ proc branch_figures {sinks} {
 }
 
 proc report_clock_tree {title} {
-  global cts_gated_branches
+  global cts_gated_branches cts_small_trees
   puts "$title: clk_core tree, late rising arrival at the slow corner (ps)"
   set gate_arrivals {}
   foreach gate $cts_gated_branches {
@@ -145,11 +146,17 @@ proc report_clock_tree {title} {
     set all_max [expr {max($all_max, [dict get $figures max])}]
   }
   puts [format "%s: clk_core insertion %.1f to %.1f, limit 350; skew %.1f, limit 80" $title $all_min $all_max [expr {$all_max - $all_min}]]
+  foreach mux $cts_small_trees {
+    set figures [branch_figures [clock_sinks [net_of_output $mux/u_cell]]]
+    puts [format "%s: tree %-12s sinks %5d insertion %6.1f to %6.1f mean %6.1f skew %5.1f" $title $mux \
+      [dict get $figures count] [dict get $figures min] [dict get $figures max] [dict get $figures mean] \
+      [expr {[dict get $figures max] - [dict get $figures min]}]]
+  }
   report_clock_latency -digits 1
   report_clock_skew -digits 1
 }
 
-# both corners, for the stages from the clock tree on
+# both corners in func, and both in shift for hold and the scan_en tree, for the stages from the clock tree on
 proc load_layout {odb} {
   global slow_libs fast_libs cts_wire_layer layout_threads
   set_thread_count $layout_threads
@@ -158,10 +165,20 @@ proc load_layout {odb} {
       read_liberty $lib
     }
   }
-  load_design $odb
-  define_scene slow -liberty $slow_libs
-  define_scene fast -liberty $fast_libs
+  load_design $odb 1
+  define_scene slow -mode func -liberty $slow_libs
+  define_scene fast -mode func -liberty $fast_libs
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode func
   set_wire_rc -clock -layer $cts_wire_layer
+}
+
+proc propagate_clocks {} {
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # cells added by the tree or by repair join the fenced region in which they stand, so legalizing keeps them there
@@ -232,9 +249,9 @@ proc close_fences {} {
   adopt_new_cells
 }
 
-# setup at the slow corner and hold at the fast one
+# setup at the slow corner and hold at the fast one, and hold in shift at both
 proc report_layout_timing {title} {
-  foreach {scene delay} {slow max fast min} {
+  foreach {scene delay} {slow max fast min shift_slow min shift_fast min} {
     set wns 0.0
     set tns 0.0
     set count 0

@@ -40,6 +40,62 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m6_m7
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 pdngen
+
+# where an M9 strap straddles the edge of a macro grid, the rail stacks under it put their V8 cuts into
+# the via array of the macro's M8 strap, so the stacks that come near an M8 strap are taken out
+# their rails still reach M9 at the next strap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($pdn_stack_clearance * $dbu)}]
+set m8_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] == "M8" && [$box getDY] >= round($pdn_m8_width * $dbu)} {
+        lappend m8_straps [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+}
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getDY] >= round($pdn_m8_width * $dbu) || [$box getTechVia] != "NULL"} {
+        continue
+      }
+      if {![string match via8_9_* [[$box getBlockVia] getName]]} {
+        continue
+      }
+      foreach strap $m8_straps {
+        lassign $strap x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          lappend stacks [$box getViaXY]
+          break
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set centre [$box getViaXY]
+      } elseif {[$box getWireShapeType] == "DRCFILL"} {
+        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        continue
+      }
+      if {[lsearch -exact $stacks $centre] >= 0} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "pdn: $removed shapes of rail via stacks beside the macro M8 straps removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

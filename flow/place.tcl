@@ -71,13 +71,68 @@ proc adopt_new_cells {} {
   puts "place: $adopted new cells joined their regions"
 }
 
+# buffers at the ports, and one for scan_en, which buffer_ports leaves out since func holds it constant
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# scan_clk is no clock in func, so repair would size its port buffer as data
+# the buffer is made a clock buffer and kept out of repair
+set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
+foreach iterm [$scan_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![dict exists $existing [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $cts_pad_buffer]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+insert_buffer -net [[[$block findBTerm $scan_enable_port] getNet] getName] -buffer_cell $scan_enable_buffer \
+  -buffer_name ${scan_enable_port}_port -net_name ${scan_enable_port}_tree
+
+# a port buffer joins the fence of the cell that drives it, or of all the cells that it drives, so that
+# it is placed beside them
+set buffered_ports 0
+set fenced_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} {
+    continue
+  }
+  incr buffered_ports
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set regions [dict create]
+  if {[llength [$input_net getBTerms]] > 0} {
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] != $inst} {
+        set region [[$iterm getInst] getRegion]
+        dict incr regions [expr {$region == "NULL" ? "" : [$region getName]}]
+      }
+    }
+  } else {
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getRegion] != "NULL"} {
+        dict incr regions [[[$iterm getInst] getRegion] getName]
+      }
+    }
+  }
+  set region [lindex [dict keys $regions] 0]
+  if {[dict size $regions] == 1 && [lsearch $fp_fenced $region] >= 0} {
+    [$block findRegion $region] addInst $inst
+    incr fenced_buffers
+  }
+}
+puts "place: $buffered_ports port buffers, $fenced_buffers of them in the fence of their cells"
+
 set start [clock seconds]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 report_region_density "global placement"
 
+# the scan_en tree is built here too, although func holds it constant
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 adopt_new_cells
 detailed_placement
 

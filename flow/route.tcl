@@ -7,7 +7,7 @@ set start [clock seconds]
 
 if {$step == "global"} {
   load_layout $results_dir/4_cts.odb
-  set_propagated_clock [all_clocks]
+  propagate_clocks
 
   global_route -congestion_report_file $results_dir/5_1_grt_congestion.rpt -verbose
   estimate_parasitics -global_routing
@@ -33,7 +33,7 @@ if {$step == "global"} {
   save_stage 5_1_grt
 } else {
   load_layout $results_dir/5_1_grt.odb
-  set_propagated_clock [all_clocks]
+  propagate_clocks
 
   set blockages [block_pin_edge_vias]
   detailed_route -output_drc $results_dir/5_2_route_drc.rpt -droute_end_iter $route_end_iterations -or_seed $route_seed

@@ -24,6 +24,18 @@ proc pin_of {inst names} {
   return NULL
 }
 
+# the net behind a chain of buffers, such as the port buffer of scan_clk
+proc source_net {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[pin_of [$driver getInst] A] getNet]
+  }
+  return $net
+}
+
 # functional clock port behind a flop: through buffers, inverters and clock gates up to the clock mux,
 # whose B1 input carries the functional clock and A1 scan_clk
 proc clock_domain {net} {
@@ -40,7 +52,7 @@ proc clock_domain {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set next [pin_of $inst CLK]
-    } elseif {[string match AO22* $master] && [[pin_of $inst A1] getNet] == $scan_clock} {
+    } elseif {[string match AO22* $master] && [source_net [[pin_of $inst A1] getNet]] == $scan_clock} {
       set next [pin_of $inst B1]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set next [pin_of $inst A]

@@ -3,6 +3,7 @@ set top bmrx
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/bmrx.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/bmrx_func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/bmrx_shift.sdc"}]
 set threads 4
 
 # platform
@@ -93,6 +94,7 @@ set pdn_m8_resistance 8.4e-3
 set pdn_m9_resistance 8.9e-3
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
+set pdn_stack_clearance 0.2
 
 # scan
 set scan_flop_map {
@@ -107,8 +109,11 @@ set scan_flop_map {
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set scan_enable_port scan_en
+set scan_clock_port scan_clk
+set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
+set port_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 set place_seed 1
 set signal_layers M2-M7

@@ -3,7 +3,7 @@ design = "design.json"
 
 # the layout to judge; -D layout=build/pnr/3_2_stitch judges an earlier stage
 [vars]
-layout = "build/pnr/6_final"
+layout = "build/pnr/7_eco"
 
 [files]
 synth = "build/synth/bmrx.v"
