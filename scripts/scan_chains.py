@@ -61,8 +61,10 @@ def read_def(path):
     for entry in section(text, "NETS").split(";\n"):
         match = re.match(r"\s*- (\S+)(.*)", entry, re.S)
         if match:
+            # connections stand before the first '+', routing and properties after it
+            connections = match.group(2).split("\n  +", 1)[0].split(" + ", 1)[0]
             nets[unescape(match.group(1))] = [(unescape(inst), pin)
-                                              for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+                                              for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return components, ports, nets
 
 
