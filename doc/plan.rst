@@ -474,3 +474,45 @@ clk_core then feeds four regional clock gates and an ungated branch:
 Every enable is ORed with the synchronized core reset in the same gate.
 The enable of u_cg_gain and u_cg_output is the onset register through at
 most three gates. The test enable of every gate is scan_en.
+
+Clock budget
+~~~~~~~~~~~~
+
+clk_core's tree has 350 ps of insertion delay and 80 ps of skew to
+spend. The skew is split into 20 ps of spread among the four regional
+gates, 40 ps within a gated subtree and 20 ps between the subtrees and
+the ungated branch. Each gate sits high in the tree, about 70 ps from the
+pin, so its enable is due about 220 ps before a leaf register's clock,
+and the enable logic is therefore one register and at most three gates
+deep. The replay macros' clock pins are balanced with their channel
+registers; hold at their inputs (about 50 ps at the fast corner) is met
+with HB delay cells. In shift mode scan_clk reaches all three functional
+trees through their muxes, so the clk_sched and pclk trees are padded at
+their roots to clk_core's insertion, and shift hold between the former
+domains is repaired like any other capture path.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers. Of
+the 888.9 ps period, the converter's 320 ps input delay leaves about
+540 ps for the input pad buffer, wire and setup of the conv_ registers
+after 26.7 ps of uncertainty, so the conv_ registers take the word with
+no logic in front. The equalizer's 400 ps output delay leaves about
+460 ps from the eq_ registers, which drive the pins through a buffer.
+The slot descriptor port (1.8 ns of 4 ns) and APB (4.5 ns of 10 ns)
+leave half a period or more inside the block.
+
+Supply feed points
+~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of 3% per rail is judged with the supply fed
+where the DSP's bumps feed it. The bumps stand 54 um apart for each
+rail, with VDD and VSS on alternating columns 27 um apart, and each sits
+on one of the block's M9 straps, which run every 5.4 um. Over the
+block's 170 by 108 um that gives six VDD and eight VSS feed points (at
+y = 27 and 81 um). The on-die path from a bump to a cell is then all
+inside the block, so the block takes the whole 3% and no share is left
+for a level above it. Feeding the grid at every M9 strap instead, as an
+abutted top-level grid would, reads 0.60% (whole sign-off run r04) and
+shows little.

@@ -44,3 +44,12 @@ corner.
      - 0 (global route)
      - 0 signal, 72 to 262 supply (router)
      - 9,984 (58.2%)
+   * - r04
+     - 72b3fd5
+     - whole sign-off
+     - +14.7
+     - 0
+     - +7.2 func, +4.3 shift
+     - 0
+     - 34 (M6.W.2, sampled windows)
+     - 10,141 (59.1%)
