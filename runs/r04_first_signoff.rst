@@ -66,8 +66,8 @@ verdict was SIGNOFF FAIL: 26 checks passed and two failed.
      - 47,107, 59.1%
    * - core, die
      - 165.456 x 103.680 um, 169.776 x 108.000 um
-   * - power in the workload, standard cells without macros
-     - 82.5 mW in all, 61.0 mW of it the macros' stated power
+   * - power in the workload
+     - 82.5 mW, of which 61.0 mW is the macros' stated power
    * - static IR drop, fed at every M9 pin shape
      - 0.60% (4.2 mV)
    * - router markers
