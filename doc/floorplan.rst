@@ -253,7 +253,16 @@ join the M8 straps, so the macros and the rows share one mesh.
 The via arrays are spaced for the design rules: the stacks from M5 to M8
 use a cut pitch of 0.078 um, which keeps the V6 cuts 46 nm apart against
 the 45 nm rule, and every connection that ends on M9, the rail stacks
-included, uses 0.114 um. The platform gives M8 and M9 no resistance, so
+included, uses 0.114 um.
+
+M6 runs across the M5 straps, so the M6 pad of a stack from M5 to M8 is
+as tall as its cut array. An array over the full 1.6 um of the M8 strap
+leaves a pad 1.536 um tall, well over the 0.64 um width limit of M6.
+Each of these stacks is therefore limited to seven rows of three cuts,
+centred on the M8 strap, which gives M6 pads 0.522 um tall. That height
+also avoids the even multiples of the 32 nm minimum width that M6 does
+not allow. The grid has 214 such stacks, one at each crossing of an M8
+strap with an M5 strap of its own supply. The platform gives M8 and M9 no resistance, so
 every stage after the floorplan sets them to 8.4 and 8.9 mOhm a square
 for drop analysis. The grid check passes on VDD and VSS with every macro
 supply pin connected. Static IR drop has not been analysed yet.

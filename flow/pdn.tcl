@@ -36,7 +36,10 @@ add_pdn_stripe -grid macros -layer M5 -width $pdn_macro_strap_width \
 add_pdn_stripe -grid macros -layer M8 -width $pdn_m8_width \
   -spacing [expr {$pdn_m8_pitch / 2 - $pdn_m8_width}] -pitch $pdn_m8_pitch -offset [expr {$pdn_m8_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m6_m7
+
+# a full array under the 1.6 um M8 strap leaves M6 pads as tall as the strap, over M6's 0.64 um width limit,
+# so the M5 to M8 stacks keep to a few rows at the strap's centre
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m6_m7 -max_rows $pdn_macro_stack_rows
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
 pdngen

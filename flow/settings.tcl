@@ -93,6 +93,7 @@ set pdn_ring_offset 0.6
 set pdn_m8_resistance 8.4e-3
 set pdn_m9_resistance 8.9e-3
 set pdn_cut_pitch_m6_m7 0.078
+set pdn_macro_stack_rows 7
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_stack_clearance 0.2
 
