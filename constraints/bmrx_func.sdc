@@ -36,8 +36,10 @@ set_input_delay {*}$core -min 0 [get_ports {conv_data[*] conv_valid}]
 set_output_delay {*}$core -max 400 [get_ports {eq_*}]
 set_output_delay {*}$core -min 0 [get_ports {eq_*}]
 
-# scan chain outputs of the six clk_core chains
-# scan_out carries shift data only, so in functional mode each output gets the budget of its chain's domain
+# scan chain inputs and outputs of the six clk_core chains
+# they carry shift data only, so in functional mode each gets the budget of its chain's domain
+set_input_delay {*}$core -max 320 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
@@ -47,7 +49,9 @@ set_input_delay {*}$sched -max 1800 [get_ports {sd_data[*] sd_valid}]
 set_input_delay {*}$sched -min 0 [get_ports {sd_data[*] sd_valid}]
 set_output_delay {*}$sched -max 1800 [get_ports sd_ready]
 set_output_delay {*}$sched -min 0 [get_ports sd_ready]
-# the clk_sched scan chain ends on scan_out[6]
+# the clk_sched scan chain runs from scan_in[6] to scan_out[6]
+set_input_delay {*}$sched -max 1800 [get_ports {scan_in[6]}]
+set_input_delay {*}$sched -min 0 [get_ports {scan_in[6]}]
 set_output_delay {*}$sched -max 1800 [get_ports {scan_out[6]}]
 set_output_delay {*}$sched -min 0 [get_ports {scan_out[6]}]
 
@@ -59,7 +63,9 @@ set_input_delay {*}$apb -max 4500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
-# the pclk scan chain ends on scan_out[7]
+# the pclk scan chain runs from scan_in[7] to scan_out[7]
+set_input_delay {*}$apb -max 4500 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 4500 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
