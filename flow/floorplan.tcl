@@ -62,10 +62,14 @@ foreach inst [$block getInsts] {
   dict set unit_area $region [expr {$previous + $area}]
 }
 
-# outline
-set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
-set core_width [snap [expr {sqrt($core_area * $fp_aspect)}] [expr {8 * $site_width}]]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+# outline, fixed since the RTL freeze; derived from the netlist only when no fixed outline is set
+if {[llength $fp_frozen_core]} {
+  lassign $fp_frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $fp_utilization}]
+  set core_width [snap [expr {sqrt($core_area * $fp_aspect)}] [expr {8 * $site_width}]]
+  set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+}
 set core_llx $fp_core_margin
 set core_lly $fp_core_margin
 set core_urx [expr {$core_llx + $core_width}]

@@ -39,6 +39,8 @@ set dont_use {SDF* ICG* DFFHQx4_* DFFLQ*}
 # floorplan
 set fp_aspect 1.6
 set fp_utilization 0.56
+# core width and height fixed at the RTL freeze, from the first placement's 56% of the frozen netlist
+set fp_frozen_core {165.456 103.680}
 set fp_utilization_range {0.53 0.63}
 set fp_core_margin 2.16
 set fp_grid 0.048
