@@ -19,9 +19,23 @@ source $rc_script
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set unannotated 0
 if {$spef ne ""} {
+  # the names hold '/' as a character, so the SPEF's own divider must be in force while it is read
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  sta::set_path_divider $divider
   read_spef $spef
-  with_output_to_variable annotation report_parasitic_annotation
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  sta::set_path_divider /
+  with_output_to_variable annotation report_parasitic_annotation -report_unannotated
+  # an output that drives no net (a full adder's unused carry, say) has nothing to annotate
+  foreach line [split $annotation "\n"] {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string match "Found*" $pin_name] || [string match "*:" $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] && [llength [get_nets -quiet -of_objects $pin]]} {
+      incr unannotated
+    }
+  }
   set partial 0
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
   set parasitics "extracted ($spef, $partial drivers partly annotated)"

@@ -30,7 +30,11 @@ if {$::clock_tree_built} {
 # parasitics
 source $rc_script
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  # the names hold '/' as a character, so the SPEF's own divider must be in force while it is read
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
+  sta::set_path_divider $divider
   read_spef $::env(CHECK_SPEF)
+  sta::set_path_divider /
   report_parasitic_annotation
 } else {
   estimate_parasitics -placement
