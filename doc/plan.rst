@@ -508,11 +508,12 @@ Supply feed points
 
 The static IR-drop limit of 3% per rail is judged with the supply fed
 where the DSP's bumps feed it. The bumps stand 54 um apart for each
-rail, with VDD and VSS on alternating columns 27 um apart, and each sits
-on one of the block's M9 straps, which run every 5.4 um. Over the
-block's 170 by 108 um that gives six VDD and eight VSS feed points (at
-y = 27 and 81 um). The on-die path from a bump to a cell is then all
-inside the block, so the block takes the whole 3% and no share is left
-for a level above it. Feeding the grid at every M9 strap instead, as an
-abutted top-level grid would, reads 0.60% (whole sign-off run r04) and
-shows little.
+rail, with VDD and VSS on alternating columns 27 um apart, and each bump
+has a pad of about 16 um that lands on every M9 strap of its rail beneath
+it (the straps of one rail run every 5.4 um). Over the block's 170 by
+108 um that gives six VDD and eight VSS bumps at y = 27 and 81 um, each
+fed at three straps and three rows of its pad. The on-die path from a
+bump to a cell is then all inside the block, so the block takes the
+whole 3% and no share is left for a level above it. Feeding the grid at
+every M9 strap instead, as an abutted top-level grid would, reads 0.60%
+(whole sign-off run r04) and shows little.

@@ -26,8 +26,43 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the DSP's bumps stand 54 um apart for each rail, VDD and VSS on alternating
+# columns 27 um apart; each bump's 16 um pad lands on every M9 strap of its
+# rail beneath it, so each gives nine feed points (three straps, three rows);
+# the plan, section "Supply feed points", gives the reason
 [power]
 workload = "test=workload"
+sources.VDD = [
+    ["M9", 27.81, 21.0], ["M9", 27.81, 27.0], ["M9", 27.81, 33.0], ["M9", 33.21, 21.0],
+    ["M9", 33.21, 27.0], ["M9", 33.21, 33.0], ["M9", 38.61, 21.0], ["M9", 38.61, 27.0],
+    ["M9", 38.61, 33.0], ["M9", 81.81, 21.0], ["M9", 81.81, 27.0], ["M9", 81.81, 33.0],
+    ["M9", 87.21, 21.0], ["M9", 87.21, 27.0], ["M9", 87.21, 33.0], ["M9", 92.61, 21.0],
+    ["M9", 92.61, 27.0], ["M9", 92.61, 33.0], ["M9", 135.81, 21.0], ["M9", 135.81, 27.0],
+    ["M9", 135.81, 33.0], ["M9", 141.21, 21.0], ["M9", 141.21, 27.0], ["M9", 141.21, 33.0],
+    ["M9", 146.61, 21.0], ["M9", 146.61, 27.0], ["M9", 146.61, 33.0], ["M9", 27.81, 75.0],
+    ["M9", 27.81, 81.0], ["M9", 27.81, 87.0], ["M9", 33.21, 75.0], ["M9", 33.21, 81.0],
+    ["M9", 33.21, 87.0], ["M9", 38.61, 75.0], ["M9", 38.61, 81.0], ["M9", 38.61, 87.0],
+    ["M9", 81.81, 75.0], ["M9", 81.81, 81.0], ["M9", 81.81, 87.0], ["M9", 87.21, 75.0],
+    ["M9", 87.21, 81.0], ["M9", 87.21, 87.0], ["M9", 92.61, 75.0], ["M9", 92.61, 81.0],
+    ["M9", 92.61, 87.0], ["M9", 135.81, 75.0], ["M9", 135.81, 81.0], ["M9", 135.81, 87.0],
+    ["M9", 141.21, 75.0], ["M9", 141.21, 81.0], ["M9", 141.21, 87.0], ["M9", 146.61, 75.0],
+    ["M9", 146.61, 81.0], ["M9", 146.61, 87.0]]
+sources.VSS = [
+    ["M9", 3.51, 21.0], ["M9", 3.51, 27.0], ["M9", 3.51, 33.0], ["M9", 8.91, 21.0],
+    ["M9", 8.91, 27.0], ["M9", 8.91, 33.0], ["M9", 52.11, 21.0], ["M9", 52.11, 27.0],
+    ["M9", 52.11, 33.0], ["M9", 57.51, 21.0], ["M9", 57.51, 27.0], ["M9", 57.51, 33.0],
+    ["M9", 62.91, 21.0], ["M9", 62.91, 27.0], ["M9", 62.91, 33.0], ["M9", 106.11, 21.0],
+    ["M9", 106.11, 27.0], ["M9", 106.11, 33.0], ["M9", 111.51, 21.0], ["M9", 111.51, 27.0],
+    ["M9", 111.51, 33.0], ["M9", 116.91, 21.0], ["M9", 116.91, 27.0], ["M9", 116.91, 33.0],
+    ["M9", 160.11, 21.0], ["M9", 160.11, 27.0], ["M9", 160.11, 33.0], ["M9", 165.51, 21.0],
+    ["M9", 165.51, 27.0], ["M9", 165.51, 33.0], ["M9", 3.51, 75.0], ["M9", 3.51, 81.0],
+    ["M9", 3.51, 87.0], ["M9", 8.91, 75.0], ["M9", 8.91, 81.0], ["M9", 8.91, 87.0],
+    ["M9", 52.11, 75.0], ["M9", 52.11, 81.0], ["M9", 52.11, 87.0], ["M9", 57.51, 75.0],
+    ["M9", 57.51, 81.0], ["M9", 57.51, 87.0], ["M9", 62.91, 75.0], ["M9", 62.91, 81.0],
+    ["M9", 62.91, 87.0], ["M9", 106.11, 75.0], ["M9", 106.11, 81.0], ["M9", 106.11, 87.0],
+    ["M9", 111.51, 75.0], ["M9", 111.51, 81.0], ["M9", 111.51, 87.0], ["M9", 116.91, 75.0],
+    ["M9", 116.91, 81.0], ["M9", 116.91, 87.0], ["M9", 160.11, 75.0], ["M9", 160.11, 81.0],
+    ["M9", 160.11, 87.0], ["M9", 165.51, 75.0], ["M9", 165.51, 81.0], ["M9", 165.51, 87.0]]
 
 # test ports and functional ports in shift mode, strobed by the tester on scan_clk
 [[timing.port]]
