@@ -214,6 +214,12 @@ unless all of the following hold:
 Power grid
 ----------
 
+The supply enters at the DSP's bumps (the plan, section Supply feed
+points), so each bump's current must spread about 27 um in every
+direction before it reaches the rails. M9 carries it north and south and
+an M8 mesh east and west. Both layers carry no signals, so they can be
+as dense as the design rules allow.
+
 .. list-table:: Power grid
    :header-rows: 1
 
@@ -224,6 +230,11 @@ Power grid
    * - M1, M2
      - rails along the rows
      - 0.018 um
+     - 0.54 um for each supply
+   * - M8
+     - mesh over the whole core, macros included, one strap centred on
+       every rail and of the rail's net
+     - 0.144 um
      - 0.54 um for each supply
    * - M9
      - straps over the whole core, VDD and VSS 2.7 um apart
@@ -237,43 +248,68 @@ Power grid
      - straps over each macro, across its M4 supply pins
      - 0.216 um
      - 2.88 um for each supply
-   * - M8
-     - straps over each macro, across the M5 straps and under the M9 straps
-     - 1.6 um
-     - 8.4 um for each supply
 
-The M2 rails join the M9 straps through via stacks two cuts wide. M8
-runs in the same direction as the rails, and a 1.6 um strap over the
-standard cells would cover whole rails of the other supply and cut them
-off from M9, so M8 is used only over the macros and in the ring. The
-ring joins all M9 straps at both ends. Over each macro the M5 straps join
-its M4 supply pins, the M8 straps join the M5 straps, and the M9 straps
-join the M8 straps, so the macros and the rows share one mesh.
+M8 runs along the rails, so a strap wider than a row would cover rails of
+the other supply and cut their stacks to M9. Each mesh strap therefore
+lies over one rail and is narrower than a row: VDD and VSS straps
+alternate 0.27 um apart with 0.126 um between them, and every rail keeps
+its stack. The ring joins all M9 straps at both ends.
 
-The via arrays are spaced for the design rules: the stacks from M5 to M8
-use a cut pitch of 0.078 um, which keeps the V6 cuts 46 nm apart against
-the 45 nm rule, and every connection that ends on M9, the rail stacks
-included, uses 0.114 um.
+.. list-table:: Grid vias
+   :header-rows: 1
 
-M6 runs across the M5 straps, so the M6 pad of a stack from M5 to M8 is
-as tall as its cut array. An array over the full 1.6 um of the M8 strap
-leaves a pad 1.536 um tall, well over the 0.64 um width limit of M6.
-Each of these stacks is therefore limited to seven rows of three cuts,
-centred on the M8 strap, which gives M6 pads 0.522 um tall. That height
-also avoids the even multiples of the 32 nm minimum width that M6 does
-not allow. The grid has 214 such stacks, one at each crossing of an M8
-strap with an M5 strap of its own supply. The platform gives M8 and M9 no resistance, so
-every stage after the floorplan sets them to 8.4 and 8.9 mOhm a square
-for drop analysis. The grid check passes on VDD and VSS with every macro
-supply pin connected. Static IR drop has not been analysed yet.
+   * - Layers
+     - Place
+     - Cuts
+   * - M2 to M8
+     - each rail under every M9 strap of its net
+     - two wide, 0.114 um pitch
+   * - M8 to M9
+     - each crossing of a mesh strap with an M9 strap of its net
+     - one row of 14, 0.114 um pitch
+   * - M4 to M5
+     - each crossing of a macro supply pin with an M5 strap of its net
+     - two
+   * - M5 to M8
+     - every 4.32 um along each M5 strap, under a mesh strap of its net
+     - two rows of three, 0.078 um pitch
 
-Where an M9 strap straddles the edge of a macro grid, the rails of the
-rows beside the macro reach under it. Their via stacks to M9 would put
-V8 cuts into the via array of the macro's M8 strap, which breaks the cut
-spacing, and their small M8 pads would leave notches in the strap. The
-grid script therefore takes out every rail stack whose V8 via comes
-within 0.2 um of an M8 strap, 540 via and pad shapes in all. Each of
-these rails still reaches M9 at the next strap of its net, 5.4 um away.
+Sign-off reads M8 and M9 at 0.4 ohm a square. For each supply the M9
+straps then give 1.35 ohm a square north to south (0.4 x 5.4 / 1.6) and
+the mesh 1.5 ohm a square east to west (0.4 x 0.54 / 0.144). Without the
+mesh only the rails crossed the rows from strap to strap, at about
+15 ohm a square (M1 and M2 rails in parallel, 28 ohm per um, one pair
+every 0.54 um), and each macro's M8 straps reached only the M9 strap
+over it. A resistive sheet model of the core with the sign-off power map
+and the bump feed points gives about 1.5% of lateral drop with the mesh.
+The drop from M9 down to the cells adds at most 0.6%, the figure read
+with every M9 strap fed.
+
+Each macro draws its current from the mesh through stacks on its M5
+straps. A stack at every crossing of an M5 strap with the mesh (3,765 in
+all) left too few M6 tracks over the macros for the nets that cross the
+fourth regfile column to the cache's pins, and global routing overflowed
+there. Only the stacks on every eighth mesh strap of each net are kept,
+with the VDD and VSS stacks on neighbouring rails so that they block the
+same M6 tracks. That leaves 482 stacks of six cuts, about 0.2 ohm for
+each regfile and supply. The cut array of a stack fills the 0.144 um
+height of the mesh strap, so its M6 pads are 0.132 um tall, within the
+0.64 um width limit of M6 and not an even multiple of its 32 nm minimum
+width. The cut pitch of 0.078 um keeps the V6 cuts 46 nm apart against
+the 45 nm rule, and every connection that ends on M9 uses 0.114 um.
+
+The rail stacks reach M9 through the mesh strap above them. The grid
+generator gives each of them two V8 cuts of its own, which lie inside
+the mesh via of the same crossing, and where an M9 strap straddles the
+edge of a macro grid the rails under it are cut short and their V8 cuts
+sit off the pitch of the mesh via, which breaks the V8 spacing. The grid
+script therefore takes out the V8 vias of all 9,579 rail stacks.
+
+The platform gives M8 and M9 no resistance, so every stage after the
+floorplan sets them to 8.4 and 8.9 mOhm a square for its own drop
+analysis. The grid check passes on VDD and VSS with every macro supply
+pin connected. Fed at the bumps, the static drop at sign-off is
+VDD_RESULT and VSS_RESULT against the specification's limit of 3%.
 
 Clock tree
 ----------

@@ -18,9 +18,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns $pdn_rail_via_columns -cut_pitch $pdn_cut_pitch_m8_m9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
-# M5 straps across the macros' M4 supply pins, and M8 straps joining them to M9
-# M8 stays off the standard cells: it runs parallel to the rails, and a strap there would cover
-# whole rails of the other net and cut them off from M9
+# M8 mesh, one strap centred on every rail and of the rail's net
+# a strap narrower than a row covers no rail of the other net, so every rail keeps its stack to M9
+# the mesh is a grid of its own: in the rails' grid the grid builder takes M8, which runs along the
+# rails, for the layer that should cross them and stops on channels it cannot repair
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $pdn_m8_width -spacing [expr {$row_height - $pdn_m8_width}] \
+  -pitch [expr {2 * $row_height}] -offset 0
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
+
+# M5 straps across the macros' M4 supply pins, joined to the M8 mesh above them
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -33,50 +40,72 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
 add_pdn_stripe -grid macros -layer M5 -width $pdn_macro_strap_width \
   -spacing [expr {$pdn_macro_strap_pitch / 2 - $pdn_macro_strap_width}] -pitch $pdn_macro_strap_pitch \
   -offset [expr {$pdn_macro_strap_pitch / 4}]
-add_pdn_stripe -grid macros -layer M8 -width $pdn_m8_width \
-  -spacing [expr {$pdn_m8_pitch / 2 - $pdn_m8_width}] -pitch $pdn_m8_pitch -offset [expr {$pdn_m8_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
-
-# a full array under the 1.6 um M8 strap leaves M6 pads as tall as the strap, over M6's 0.64 um width limit,
-# so the M5 to M8 stacks keep to a few rows at the strap's centre
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m6_m7 -max_rows $pdn_macro_stack_rows
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $pdn_cut_pitch_m6_m7
 
 pdngen
 
-# where an M9 strap straddles the edge of a macro grid, the rail stacks under it put their V8 cuts into
-# the via array of the macro's M8 strap, so the stacks that come near an M8 strap are taken out
-# their rails still reach M9 at the next strap
+# each rail stack ends in two V8 cuts inside the mesh via of the same crossing, and where an M9 strap
+# straddles a macro grid's edge those cuts sit off the mesh via's pitch and break the V8 spacing
+# the rail stacks' V8 vias are taken out, since the stacks land on the mesh strap anyway
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($pdn_stack_clearance * $dbu)}]
-set m8_straps {}
+set mesh_height [expr {round($pdn_m8_width * [$block getDbUnitsPerMicron])}]
+set removed 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set mesh_vias [dict create]
+  set rail_vias {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] == "M8" && [$box getDY] >= round($pdn_m8_width * $dbu)} {
-        lappend m8_straps [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      if {![$box isVia] || [$box getTechVia] != "NULL"} {
+        continue
+      }
+      lassign [split [[$box getBlockVia] getName] _] kind layers width height
+      if {"${kind}_$layers" != "via8_9"} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      if {$height == $mesh_height} {
+        dict lappend mesh_vias $y [list [expr {$x - $width / 2}] [expr {$x + $width / 2}]]
+      } elseif {$height < $mesh_height} {
+        lappend rail_vias [list $box [expr {$x - $width / 2}] [expr {$x + $width / 2}] $y]
+      }
+    }
+  }
+  foreach rail_via $rail_vias {
+    lassign $rail_via box x1 x2 y
+    if {![dict exists $mesh_vias $y]} {
+      continue
+    }
+    foreach span [dict get $mesh_vias $y] {
+      if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
       }
     }
   }
 }
+puts "pdn: $removed V8 vias of rail stacks under mesh vias removed"
+
+# signals cross the macro columns on M6 to reach the pins beside them, and a stack at every crossing
+# of an M5 strap with the mesh left too few M6 tracks there for global routing
+# so the stacks stay only at the macro stack pitch, VDD and VSS on neighbouring rails
+set core_y [lindex [[$block getCoreArea] ll] 1]
+set rail_pitch [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+set stack_step [expr {round($pdn_macro_stack_pitch / (2 * $row_height))}]
 set removed 0
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-  set stacks {}
+  set thinned {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] || [$box getDY] >= round($pdn_m8_width * $dbu) || [$box getTechVia] != "NULL"} {
-        continue
-      }
-      if {![string match via8_9_* [[$box getBlockVia] getName]]} {
-        continue
-      }
-      foreach strap $m8_straps {
-        lassign $strap x1 y1 x2 y2
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-          lappend stacks [$box getViaXY]
-          break
+      if {[$box isVia] && [$box getTechVia] == "NULL"} {
+        lassign [split [[$box getBlockVia] getName] _] kind layers width height
+        if {"${kind}_$layers" == "via7_8" && $height == $mesh_height} {
+          lassign [$box getViaXY] x y
+          set rail [expr {round(double($y - $core_y) / $rail_pitch)}]
+          if {($rail / 2) % $stack_step != 0} {
+            dict set thinned [list $x $y] 1
+          }
         }
       }
     }
@@ -90,14 +119,14 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
       } else {
         continue
       }
-      if {[lsearch -exact $stacks $centre] >= 0} {
+      if {[dict exists $thinned $centre]} {
         odb::dbSBox_destroy $box
         incr removed
       }
     }
   }
 }
-puts "pdn: $removed shapes of rail via stacks beside the macro M8 straps removed"
+puts "pdn: $removed shapes of macro stacks between the kept mesh straps removed"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

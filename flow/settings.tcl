@@ -84,8 +84,8 @@ set pin_layer_vertical M5
 set pdn_rail_width 0.018
 set pdn_macro_strap_width 0.216
 set pdn_macro_strap_pitch 2.88
-set pdn_m8_width 1.6
-set pdn_m8_pitch 8.4
+set pdn_macro_stack_pitch 4.32
+set pdn_m8_width 0.144
 set pdn_m9_width 1.6
 set pdn_m9_pitch 5.4
 set pdn_rail_via_columns 2
@@ -95,9 +95,7 @@ set pdn_ring_offset 0.6
 set pdn_m8_resistance 8.4e-3
 set pdn_m9_resistance 8.9e-3
 set pdn_cut_pitch_m6_m7 0.078
-set pdn_macro_stack_rows 7
 set pdn_cut_pitch_m8_m9 0.114
-set pdn_stack_clearance 0.2
 
 # scan
 set scan_flop_map {
