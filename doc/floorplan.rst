@@ -17,25 +17,27 @@ Outline
 The core is a rectangle of aspect 1.6, long from west to east, sized so
 that cells and macros fill 56% of it at the first placement. The cell
 area is taken from the synthesized netlist with every flop counted at the
-size of the scan flop that replaces it.
+size of the scan flop that replaces it. The outline below was computed
+from the netlist at the RTL freeze and is fixed from then on
+(``fp_frozen_core`` in the flow settings).
 
-.. list-table:: Outline
+.. list-table:: Outline at the RTL freeze
    :header-rows: 1
 
    * - Quantity
      - Value
    * - standard cells, scan flops included
-     - 6,550 um2
+     - 6,610 um2
    * - macros (8 x 8.36 x 33.6 um, 1 x 16.72 x 42 um)
      - 2,949 um2
-   * - core area needed, (6,550 + 2,949) / 0.56
-     - 16,963 um2
+   * - core area needed, (6,610 + 2,949) / 0.56
+     - 17,071 um2
    * - core, width x height
-     - 165.024 x 103.140 um (17,020 um2)
+     - 165.456 x 103.680 um (17,154 um2)
    * - die, width x height
-     - 169.344 x 107.460 um (18,198 um2)
+     - 169.776 x 108.000 um (18,336 um2)
    * - mean cell density of the core outside the macros
-     - 46.6%
+     - 46.5%
 
 The width is rounded up to 8 sites (0.432 um) and the height to two rows
 (0.54 um), so that the rails of both supplies end on the core edge. The
