@@ -284,7 +284,7 @@ mesh only the rails crossed the rows from strap to strap, at about
 every 0.54 um), and each macro's M8 straps reached only the M9 strap
 over it. A resistive sheet model of the core with the sign-off power map
 and the bump feed points gives about 1.5% of lateral drop with the mesh.
-The drop from M9 down to the cells adds at most 0.6%, the figure read
+The drop from M9 down to the cells comes on top of that, and was 0.6%
 with every M9 strap fed.
 
 Each macro draws its current from the mesh through stacks on its M5
@@ -310,8 +310,30 @@ script therefore takes out the V8 vias of all 9,579 rail stacks.
 The platform gives M8 and M9 no resistance, so every stage after the
 floorplan sets them to 8.4 and 8.9 mOhm a square for its own drop
 analysis. The grid check passes on VDD and VSS with every macro supply
-pin connected. Fed at the bumps, the static drop at sign-off is
-VDD_RESULT and VSS_RESULT against the specification's limit of 3%.
+pin connected. Fed at the bumps, the static drop at sign-off is below
+2% on both supplies, against the specification's limit of 3%.
+
+.. list-table:: Static drop fed at the bumps
+   :header-rows: 1
+
+   * - Supply
+     - Worst drop
+     - Place
+     - Worst macro pin
+   * - VDD
+     - 1.94% (13.6 mV)
+     - (119.0, 32.7)
+     - 1.44%
+   * - VSS
+     - 1.92% (13.5 mV)
+     - (87.1, 36.7)
+     - 1.73%
+
+Both worst places are rail ends beside a regfile column, each with a
+clock buffer (BUFx16f) on it. The M9 strap nearest the macro gives these
+rails no stack, because it lies over the macro (VSS) or straddles the
+edge of the macro grid (VDD), so the last 4 to 6 um of each rail are fed
+from a single rail stack further out.
 
 Clock tree
 ----------
