@@ -53,3 +53,12 @@ corner.
      - 0
      - 34 (M6.W.2, sampled windows)
      - 10,141 (59.1%)
+   * - r05
+     - 9c9e47d
+     - whole sign-off
+     - +22.6
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,000 (59%)

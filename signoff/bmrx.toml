@@ -103,3 +103,9 @@ reason = "held APB request and response data, used only after its toggle has pas
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers are word-aligned and the block ignores the protection type, as the interface specification states"
+
+# the first flop of each chain takes scan_in; in func it carries no data but keeps the converter's budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
