@@ -74,8 +74,15 @@ Own checks on this layout, with the slow-corner SPEF of the sign-off run:
    * - floorplan check
      - PASS
 
+   * - idle against full-load standard-cell power
+     - PASS: 5.85%, 1.90 mW idle (441 to 1,146 ns) against 32.5 mW at
+       full load (1,312 to 3,128 ns), clock tree included, from the
+       workload run on the routed netlist with the typical-corner SPEF
+
 The layout has 47,201 cells without taps and fill (3,056 of them HB
-delay cells) at 59% utilization. Not measured on this layout: the idle
-against full-load power ratio was started but not read before the
-session's end of work (5.91% on the layout of r03, with
-placement-estimated parasitics).
+delay cells) at 59% utilization.
+
+Both own checks that read the sign-off SPEF first failed to annotate it:
+the names hold '/' as a character, and outputs that drive no net (a full
+adder's unused carry) counted as unannotated drivers. Both now read the
+SPEF with its own divider and count only drivers of nets.

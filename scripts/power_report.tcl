@@ -35,7 +35,20 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   sta::set_path_divider $divider
   read_spef $::env(CHECK_SPEF)
   sta::set_path_divider /
-  report_parasitic_annotation
+  # an output that drives no net (a full adder's unused carry, say) has nothing to annotate
+  with_output_to_variable annotation report_parasitic_annotation -report_unannotated
+  set unannotated 0
+  foreach line [split $annotation "\n"] {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [string match "Found*" $pin_name] || [string match "*:" $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] && [llength [get_nets -quiet -of_objects $pin]]} {
+      incr unannotated
+    }
+  }
+  puts "Found $unannotated unannotated drivers."
 } else {
   estimate_parasitics -placement
 }
