@@ -62,3 +62,12 @@ corner.
      - 0
      - 0
      - 10,000 (59%)
+   * - r06
+     - a70ebc3
+     - whole sign-off, SIGNOFF PASS
+     - +22.6
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,000 (59%)
