@@ -9,10 +9,10 @@ SIM_CMD = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $
 BENCH_PERIOD := +period_ns=0.8889
 XPROP_TB := tests/xprop/bmrx_xprop_tb.sv
 
-.PHONY: bench-poppy xprop xprop-bad
+.PHONY: bench-four-state xprop xprop-bad
 
 # every run of design.json; a run passes on exit 0, no error line and BENCH PASS last
-bench-poppy:
+bench-four-state:
 	mkdir -p $(SIM_OUT)/bench
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(SIM_OUT)/bench/runs.txt
