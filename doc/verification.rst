@@ -312,7 +312,7 @@ A run ends with BENCH PASS, or with BENCH FAIL after the errors it found
 time (``+watchdog_ns`` changes it). The kit's clock cells that the RTL
 instantiates are taken from the kit's simulation models at run time. All
 runs together take about 2 s of simulation in either simulator (the
-two-state build takes about 3 minutes), and ``make bench-poppy`` repeats
+two-state build takes about 3 minutes), and ``make bench-four-state`` repeats
 them in the four-state simulator.
 
 Reset check
