@@ -32,6 +32,7 @@ include tools/tools.mk
 include Makefile.flow
 include Makefile.dft
 include Makefile.checks
+include Makefile.views
 include tools/sim.mk
 
 cases:
@@ -84,6 +85,7 @@ ci:
 # sign-off command and the project's own checks; a failure is the next work
 signoff:
 	$(MAKE) route
-	$(MAKE) check-floorplan scan xprop xprop-bad
+	$(MAKE) views
+	$(MAKE) check-floorplan scan xprop xprop-bad check-views check-views-bad
 	signoff run signoff/bmrx.toml -j $(THREADS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks

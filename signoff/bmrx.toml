@@ -109,3 +109,16 @@ reason = "registers are word-aligned and the block ignores the protection type, 
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.32]
+
+# hand-off views, committed after each layout change with make views-commit
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
