@@ -71,3 +71,12 @@ corner.
      - 0
      - 0
      - 10,000 (59%)
+   * - r07
+     - a82ae39, views 16840b5
+     - whole sign-off, SIGNOFF PASS, hand-off views
+     - +22.6
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,000 (59%)
