@@ -448,6 +448,11 @@ modes at both corners, so that shift hold between the clock domains is
 closed in layout as well. Hold repair uses the HB delay cells and leaves
 a margin of 5 ps. The slew limit is repaired once more after hold
 repair, because hold cells on the long nets into the macros broke it.
+Setup repair can move every load of a buffer or inverter that it had
+inserted onto another driver, and on the layout of commit 9c9e47d it
+left 41 such cells with no load. After each repair the buffers,
+inverters and delay cells that drive nothing are removed, so that every
+cell serves the function.
 The rows are filled with plain filler cells of each threshold voltage,
 since decaps laid after routing can break spacing to the wires.
 

@@ -323,6 +323,7 @@ estimate_parasitics -placement
 report_layout_timing "cts: before repair"
 
 repair_timing -setup -setup_margin $cts_setup_margin
+remove_unloaded_cells
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement

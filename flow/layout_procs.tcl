@@ -182,6 +182,46 @@ proc propagate_clocks {} {
 }
 
 # cells added by the tree or by repair join the fenced region in which they stand, so legalizing keeps them there
+# setup repair can leave inverters and buffers whose loads it moved elsewhere; they serve nothing and go
+proc remove_unloaded_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_tree_cell $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net != "NULL" \
+              && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          set loaded 1
+        }
+      }
+      if {$loaded} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  puts "layout: $removed unloaded cells removed"
+}
+
 proc adopt_new_cells {} {
   global fp_fenced
   set block [ord::get_db_block]

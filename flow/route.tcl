@@ -20,6 +20,7 @@ if {$step == "global"} {
   repair_timing -hold -hold_margin $grt_hold_margin
   # hold cells on the long nets into the macros can break the slew limit
   repair_design
+  remove_unloaded_cells
   adopt_new_cells
   detailed_placement
   check_placement
