@@ -7,8 +7,8 @@ routed layout (``build/pnr/7_eco``) into ``build/views``, and
 ``make views-commit`` copies the LEF, Liberty and SDC views into
 ``views/``, where the sign-off command's rebuilt check compares them
 with the ones just built. The GDS, netlist and SPEF are built only,
-never committed. The figures in these notes are from run r07 (routed
-layout of commit 9c9e47d, views of commit 16840b5).
+never committed. The figures in these notes are from run r09 (routed
+layout of commit 6274a7c, views of commit 491ce8e).
 
 Views
 -----
@@ -55,7 +55,7 @@ libraries loaded. With several corners loaded, the fast model would take
 the slow clock-to-output and hide hold misses at the top. The models are
 written from the mode's constraints without their driving cell, because
 the model would otherwise add that cell's delay to every arc. The
-models' ``area`` attribute is the area of the block's cells (9,940 um2),
+models' ``area`` attribute is the area of the block's cells and macros (9,943 um2),
 and the block's footprint is the LEF's 169.776 x 108.000 um.
 
 The views check (``make check-views``) holds every view to the routed
@@ -109,28 +109,28 @@ between early and late), is:
      - FF
    * - clk_core
      - func
-     - 265.0
-     - 194.5
-     - 155.2
+     - 265.3
+     - 194.8
+     - 155.5
    * - clk_sched
      - func
-     - 255.3
-     - 184.3
-     - 143.2
+     - 255.6
+     - 184.5
+     - 143.4
    * - pclk
      - func
-     - 287.9
-     - 209.9
-     - 164.0
+     - 287.4
+     - 209.5
+     - 163.7
    * - scan_clk
      - shift
-     - 294.5
-     - 215.9
-     - 172.0
+     - 294.8
+     - 216.2
+     - 172.2
 
 At SS, the late arrival of clk_core is 66.8 ps at the tap point of the
-trunk and 273.2 to 306.1 ps at the flops and macro clock pins, a skew of
-32.9 ps over the whole domain. The clock report lists the trunk, each
+trunk and 273.5 to 307.5 ps at the flops and macro clock pins, a skew of
+34.0 ps over the whole domain. The clock report lists the trunk, each
 regional gate and each region:
 
 .. list-table:: clk_core late arrival by region at SS (ps)
@@ -142,27 +142,27 @@ regional gate and each region:
      - Maximum
    * - detect
      - 6,901
-     - 284.0
-     - 290.4
+     - 283.9
+     - 290.7
    * - replay
      - 575
-     - 273.2
-     - 298.4
+     - 273.5
+     - 299.1
    * - gain
      - 1,554
-     - 301.7
-     - 306.1
+     - 303.4
+     - 307.5
    * - output
      - 272
-     - 294.6
-     - 297.6
+     - 294.5
+     - 297.2
    * - ungated
      - 658
-     - 288.1
-     - 295.5
+     - 288.8
+     - 296.6
 
-clk_sched reaches its 145 registers at 272.6 to 273.9 ps and pclk its
-90 registers at 306.9 to 308.1 ps. The Liberty models carry these
+clk_sched reaches its 145 registers at 272.8 to 274.2 ps and pclk its
+90 registers at 306.3 to 307.5 ps. The Liberty models carry these
 latencies in every arc, so the top balances its own clock tree against
 the models, not against a latency in the SDC.
 

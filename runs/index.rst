@@ -80,3 +80,21 @@ corner.
      - 0
      - 0
      - 10,000 (59%)
+   * - r08
+     - 4a6fd49
+     - clean checkout to GDS, views, SIGNOFF PASS
+     - +22.6
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,000 (59%)
+   * - r09
+     - 491ce8e (layout 6274a7c)
+     - clean checkout to GDS, views, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,003 (58.9%)

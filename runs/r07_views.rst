@@ -57,6 +57,13 @@ on a fast model built from the slow one. A second build of the views
 gave files equal byte for byte, and with the LEF, Liberty and SDC views
 committed, ``signoff run --only rebuilt`` passes 8 of 8 items.
 
+DRC runs on 38 of the die's 187 windows of 10 um, which the command
+draws. Two more draws on the same layout
+(``signoff run --only drc --seed 1`` and ``--seed 2``) passed as well,
+with no judged marker and 20,174 and 22,551 markers of the stock rules
+that every ASAP7 block breaks. How many distinct windows the three draws
+covered together was not worked out.
+
 Not covered: the models hold no power or noise data, the arcs through
-the memory macros rest on their typical views, and DRC still ran on
-sampled windows.
+the memory macros rest on their typical views, and DRC ran on sampled
+windows only.
