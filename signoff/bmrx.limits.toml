@@ -75,3 +75,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline fixed at the RTL freeze: 56% starting utilization at aspect 1.6:1 gave a die of 169.776 x 108.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 18336.0
