@@ -455,7 +455,8 @@ inputs changes, and a failed check runs again at every call.
        setup slack of every gate enable at least 0
    * - ``make power-ratio``
      - ``scripts/power_ratio.py``
-     - standard-cell power with no slot scheduled at most 15% of full load
+     - standard-cell power with no slot scheduled at most 15% of full load,
+       at SS
    * - ``make vt-share``
      - ``scripts/vt_share.py``
      - SLVT at most 28% of the standard cells
@@ -472,18 +473,25 @@ when there is none or when it is older than the database. A SPEF that
 leaves any driver without parasitics fails the check, because the
 latencies would then be too short.
 
-Every latency is the late arrival of the rising clk_core edge at the pin,
-with the SDC's derates. The trunk runs from the clk_core pin to the tap
+Every latency is the arrival of the rising clk_core edge at the pin,
+early and late, with the SDC's 5% OCV derates on cell and net delays
+(late 1.05, early 0.95), which the report reads from the SDC and states
+in its header. A derate below 5% fails the check. Insertion delay and
+pin to gate are judged on the late arrival. Skew and the spread among
+the four gates are judged as the latest late arrival less the earliest
+early one, with no credit for the common part of the two paths, so both
+are upper bounds. The trunk runs from the clk_core pin to the tap
 point, which is the last pin common to the clock paths of the four gates.
 The pin-to-gate delay is the latency at the clock input of each gate's
 ICG cell, and the enable slack is the setup slack at its ENA pin. The
 sinks are the clock pins of every clk_core register and the rclk, wclk
 and clk pins of the memories. A sink belongs to the region of the gate in
 whose fan-out it lies, through buffers and inverters, or else to the
-ungated branch. The report gives the latency of every memory clock pin,
-the smallest and largest latency of each region, and for the whole domain
-the insertion delay (the largest latency) and the skew (largest less
-smallest). clk_sched and pclk are reported the same way without a limit.
+ungated branch. The report gives the latencies of every memory clock
+pin, the earliest early, the earliest late and the latest late latency
+of each region, and for the whole domain the insertion delay (the latest
+late latency) and the skew. clk_sched and pclk are reported the same way
+without a limit.
 A gate or region that is not found, or a sink that clk_core does not
 reach, fails the check. A placed database has no clock tree yet, so its
 report shows the unbuffered clock nets and fails.
@@ -504,13 +512,17 @@ dumps the activity of every net of the design over one window as VCD and
 then ends the run. A first run gives the windows from the testbench's
 figures ``idle_start_ns`` to ``idle_end_ns`` (no slot scheduled) and
 ``load_start_ns`` to ``load_end_ns`` (the longest burst at full rate), and
-must end with BENCH PASS. The power of each window is then reported at the
-typical corner, the default of sign-off's power check, from the database
-with its parasitics, as for the clock report, and every pin must be
-annotated from the VCD. Clocks are propagated once the tree is built and
+must end with BENCH PASS. The power of each window is then reported at
+the slow corner (SS, 0.63 V, 100 C), where the specification states the
+target and where leakage is the larger share of idle power, with the
+slow-corner SPEF of the sign-off run, and again at the typical corner
+(TT, 0.7 V, 25 C, the default of sign-off's power check) with the
+typical SPEF. Every pin must be annotated from the VCD. The target is
+judged at SS, and the TT ratio is reported beside it. Clocks are propagated once the tree is built and
 ideal before. The standard-cell power is the total less the memories, and
 includes the clock tree. The ratio is the idle figure over the full-load
-figure (``build/checks/power_ratio.txt``).
+figure (``build/checks/power_ratio.txt``). ``make power-ratio-bad`` runs
+the script with a limit of 1% and passes only when it fails on it.
 
 SLVT share
 ~~~~~~~~~~

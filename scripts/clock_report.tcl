@@ -14,6 +14,16 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# the OCV derates in force, from the SDC just read; without them the figures would be nominal
+set derate [dict create]
+set sdc_file [open $func_sdc]
+foreach sdc_line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell_delay|net_delay)\s*$} $sdc_line -> edge value kind]} {
+    dict set derate $edge,$kind $value
+  }
+}
+close $sdc_file
+
 # parasitics, extracted where the routed database has them
 source $rc_script
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
@@ -56,6 +66,11 @@ if {[info exists ::env(CLOCK_SETTINGS)] && $::env(CLOCK_SETTINGS) ne ""} {
 
 set lines {}
 set misses {}
+foreach key {late,cell_delay late,net_delay early,cell_delay early,net_delay} {
+  if {![dict exists $derate $key]} {
+    dict set derate $key 1.0
+  }
+}
 
 proc line {text} {
   global lines
@@ -156,12 +171,24 @@ proc minmax {values} {
 line "clk_core clock report"
 line "database    $::env(CHECK_DEF)"
 line "corner      slow, propagated clocks, parasitics $parasitics"
-line "latencies   late arrival of the rising edge at the pin, in ps"
+line [format "derate      late %.2f cells %.2f nets, early %.2f cells %.2f nets, from %s" \
+  [dict get $derate late,cell_delay] [dict get $derate late,net_delay] \
+  [dict get $derate early,cell_delay] [dict get $derate early,net_delay] $func_sdc]
+line "latencies   arrival of the rising edge at the pin, in ps, early and late with the derate"
+line "judged      insertion and pin to gate on the late arrival, skew and gate spread as the latest late"
+line "            against the earliest early arrival, with no credit for the common path"
 line [format "limits      pin to gate %.1f, gate spread %.1f, insertion %.1f, skew %.1f, enable slack %.1f" \
   $limit_gate $limit_gate_spread $limit_insertion $limit_skew $limit_enable_slack]
 line ""
 if {$unannotated} {
   miss "parasitics: $unannotated drivers without parasitics in $spef"
+}
+foreach edge {late early} sign {1 -1} {
+  foreach kind {cell_delay net_delay} {
+    if {$sign * ([dict get $derate $edge,$kind] - 1.0) < 0.05 - 1e-9} {
+      miss [format "derate: %s %s of %.2f is less than the 5%% OCV" $edge $kind [dict get $derate $edge,$kind]]
+    }
+  }
 }
 
 # regional clock gates
@@ -199,27 +226,38 @@ if {$tap eq ""} {
   if {$tap_latency eq ""} {
     miss "trunk: no clk_core arrival at the tap point [get_full_name $tap]"
   } else {
-    line [format "trunk       pin to tap point %-40s %8.1f" [get_full_name $tap] [lindex $tap_latency 1]]
+    line [format "trunk       pin to tap point %-40s %8.1f late, %.1f early" [get_full_name $tap] \
+      [lindex $tap_latency 1] [lindex $tap_latency 0]]
     line "            trunk cells: [lmap pin [lindex $paths 0] { get_full_name $pin }]"
   }
 }
 line ""
 
 # pin to gate
-line [format "%-12s %-36s %10s %12s" gate cell "pin-gate" "ENA slack"]
+line [format "%-12s %-36s %10s %10s %12s" gate cell "early" "late" "ENA slack"]
 set gate_delays {}
+set gate_early {}
 dict for {name icg} $gates {
   set clock_pin [get_pins -of_objects $icg -filter "name == CLK"]
   set enable_pin [get_pins -of_objects $icg -filter "name == ENA"]
   set delay [latency $clock_pin clk_core]
   set slack [get_property $enable_pin slack_max]
+  # the ICG's clock gating check ends on the cell, not on ENA, and can be the tighter one
+  foreach path [find_timing_paths -to $enable_pin -path_delay max -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
   if {$delay eq ""} {
     miss "gate u_cg_$name: no clk_core arrival at [get_full_name $clock_pin]"
     continue
   }
+  lappend gate_early [lindex $delay 0]
+  if {![info exists worst_enable] || $slack < [lindex $worst_enable 0]} {
+    set worst_enable [list $slack $enable_pin]
+  }
   set delay [lindex $delay 1]
   lappend gate_delays $delay
-  line [format "%-12s %-36s %10.1f %12.1f" u_cg_$name [get_full_name $icg] $delay $slack]
+  line [format "%-12s %-36s %10.1f %10.1f %12.1f" u_cg_$name [get_full_name $icg] [lindex [latency $clock_pin clk_core] 0] \
+    $delay $slack]
   if {$delay > $limit_gate} {
     miss [format "gate u_cg_%s: pin to gate %.1f ps, above %.1f ps" $name $delay $limit_gate]
   }
@@ -231,9 +269,10 @@ dict for {name icg} $gates {
   }
 }
 if {[llength $gate_delays] == [llength $gate_names]} {
-  lassign [minmax $gate_delays] low high
+  set low [lindex [minmax $gate_early] 0]
+  set high [lindex [minmax $gate_delays] 1]
   set spread [expr {$high - $low}]
-  line [format "%-12s %-36s %10.1f" spread "" $spread]
+  line [format "%-12s %-36s %10s %10.1f" spread "latest late less earliest early" "" $spread]
   if {$spread > $limit_gate_spread} {
     miss [format "gates: spread %.1f ps, above %.1f ps" $spread $limit_gate_spread]
   }
@@ -273,6 +312,7 @@ dict for {name icg} $gates {
 
 # insertion delay by region
 set region_latencies [dict create]
+set region_early [dict create]
 set unreached {}
 dict for {pin region} $sinks {
   set value [latency [get_pins $pin] clk_core]
@@ -281,38 +321,45 @@ dict for {pin region} $sinks {
     continue
   }
   dict lappend region_latencies $region [lindex $value 1]
+  dict lappend region_early $region [lindex $value 0]
   if {[dict exists $macro_latencies $pin]} {
-    dict set macro_latencies $pin [lindex $value 1]
+    dict set macro_latencies $pin $value
   }
 }
-line [format "%-60s %-8s %10s" "macro clock pin" region latency]
+line [format "%-60s %-8s %10s %10s" "macro clock pin" region early late]
 foreach pin [lsort [dict keys $macro_latencies]] {
   set value [dict get $macro_latencies $pin]
   if {$value ne ""} {
-    line [format "%-60s %-8s %10.1f" $pin [dict get $sinks $pin] $value]
+    line [format "%-60s %-8s %10.1f %10.1f" $pin [dict get $sinks $pin] {*}$value]
   }
 }
 line ""
 
-line [format "%-12s %8s %10s %10s %10s" region sinks min max spread]
+line [format "%-12s %8s %12s %10s %10s %10s" region sinks "early min" "late min" "late max" skew]
 set all {}
+set all_early {}
 foreach region [concat $gate_names ungated] {
   if {![dict exists $region_latencies $region]} {
     miss "region $region: no clock sink reached"
     continue
   }
   set values [dict get $region_latencies $region]
+  set early_values [dict get $region_early $region]
   lappend all {*}$values
+  lappend all_early {*}$early_values
   lassign [minmax $values] low high
-  line [format "%-12s %8d %10.1f %10.1f %10.1f" $region [llength $values] $low $high [expr {$high - $low}]]
+  set early_low [lindex [minmax $early_values] 0]
+  line [format "%-12s %8d %12.1f %10.1f %10.1f %10.1f" $region [llength $values] $early_low $low $high \
+    [expr {$high - $early_low}]]
 }
 if {[llength $unreached]} {
   miss "[llength $unreached] clock pins without a clk_core arrival, first [lindex $unreached 0]"
 }
 if {[llength $all]} {
   lassign [minmax $all] low high
-  set skew [expr {$high - $low}]
-  line [format "%-12s %8d %10.1f %10.1f %10.1f" clk_core [llength $all] $low $high $skew]
+  set early_low [lindex [minmax $all_early] 0]
+  set skew [expr {$high - $early_low}]
+  line [format "%-12s %8d %12.1f %10.1f %10.1f %10.1f" clk_core [llength $all] $early_low $low $high $skew]
   if {$high > $limit_insertion} {
     miss [format "clk_core: insertion delay %.1f ps, above %.1f ps" $high $limit_insertion]
   }
@@ -323,13 +370,15 @@ if {[llength $all]} {
 line ""
 
 # the slower clocks, for the hand-off only
-line [format "%-12s %8s %10s %10s %10s" clock sinks min max spread]
+line [format "%-12s %8s %12s %10s %10s %10s" clock sinks "early min" "late min" "late max" skew]
 foreach clock {clk_sched pclk} {
   set values {}
+  set early_values {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
     set value [latency $pin $clock]
     if {$value ne ""} {
       lappend values [lindex $value 1]
+      lappend early_values [lindex $value 0]
     }
   }
   if {![llength $values]} {
@@ -337,9 +386,22 @@ foreach clock {clk_sched pclk} {
     continue
   }
   lassign [minmax $values] low high
-  line [format "%-12s %8d %10.1f %10.1f %10.1f" $clock [llength $values] $low $high [expr {$high - $low}]]
+  set early_low [lindex [minmax $early_values] 0]
+  line [format "%-12s %8d %12.1f %10.1f %10.1f %10.1f" $clock [llength $values] $early_low $low $high \
+    [expr {$high - $early_low}]]
 }
 line ""
+
+# the path to the enable with the least setup slack, in full
+if {[info exists worst_enable]} {
+  with_output_to_variable path_text [list report_checks -path_delay max -to [lindex $worst_enable 1] \
+    -format full_clock_expanded -digits 1]
+  line "worst gate enable path"
+  foreach path_line [split [string trimright $path_text] "\n"] {
+    line "  $path_line"
+  }
+  line ""
+}
 
 if {[llength $misses]} {
   line "clock report: FAIL, [llength $misses] targets missed or not measured"
