@@ -11,6 +11,9 @@ import sys
 import time
 
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "load": ("load_start_ns", "load_end_ns")}
+# the target is judged at the slow corner, where leakage is the larger share of idle power
+CORNERS = {"SS": "slow, 0.63 V, 100 C", "TT": "typical, 0.7 V, 25 C"}
+JUDGED = "SS"
 
 
 class CheckError(Exception):
@@ -26,10 +29,10 @@ def run(command, log, env=None):
     return time.time() - started
 
 
-def layout_env(args, extra):
+def layout_env(args, extra, spef=""):
     env = dict(os.environ)
     env["CHECK_DEF"] = args.def_file
-    env["CHECK_SPEF"] = args.spef or ""
+    env["CHECK_SPEF"] = spef
     env["CLOCK_TREE_BUILT"] = "1" if args.clock_tree_built else "0"
     env.update(extra)
     return env
@@ -60,7 +63,8 @@ def cell_power(json_file):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--spef", default="")
+    parser.add_argument("--spef-ss", default="", help="slow-corner parasitics; empty estimates them")
+    parser.add_argument("--spef-tt", default="", help="typical-corner parasitics; empty estimates them")
     parser.add_argument("--clock-tree-built", type=int, default=1)
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--report", default="build/checks/power_ratio.txt")
@@ -93,34 +97,38 @@ def main():
                 if "POWER window" not in handle.read():
                     raise CheckError(f"the {name} window was not dumped, see {args.work}/{name}.log")
 
-        # power of both windows, side by side
+        # power of both windows at both corners, side by side
+        spefs = {"SS": args.spef_ss, "TT": args.spef_tt}
         started = time.time()
         jobs = {}
-        for name in WINDOWS:
-            env = layout_env(args, {"POWER_SCOPE": "power_tb/bench/dut",
-                                    "POWER_VCD": os.path.join(args.work, f"{name}.vcd"),
-                                    "POWER_JSON": os.path.join(args.work, f"{name}.json")})
-            log = open(os.path.join(args.work, f"{name}_power.log"), "w")
-            jobs[name] = (subprocess.Popen(layout + ["scripts/power_report.tcl"], stdout=log,
-                                           stderr=subprocess.STDOUT, env=env), log)
-        for name, (job, log) in jobs.items():
+        for corner in CORNERS:
+            for name in WINDOWS:
+                tag = f"{name}_{corner}"
+                env = layout_env(args, {"POWER_SCOPE": "power_tb/bench/dut",
+                                        "POWER_CORNER": corner,
+                                        "POWER_VCD": os.path.join(args.work, f"{name}.vcd"),
+                                        "POWER_JSON": os.path.join(args.work, f"{tag}.json")}, spefs[corner])
+                log = open(os.path.join(args.work, f"{tag}_power.log"), "w")
+                jobs[tag] = (subprocess.Popen(layout + ["scripts/power_report.tcl"], stdout=log,
+                                              stderr=subprocess.STDOUT, env=env), log)
+        for tag, (job, log) in jobs.items():
             job.wait()
             log.close()
             if job.returncode != 0:
-                raise CheckError(f"power of the {name} window failed, see {args.work}/{name}_power.log")
+                raise CheckError(f"power of {tag} failed, see {args.work}/{tag}_power.log")
         times["power"] = time.time() - started
 
         power = {}
-        for name in WINDOWS:
-            with open(os.path.join(args.work, f"{name}_power.log")) as handle:
+        for tag in jobs:
+            with open(os.path.join(args.work, f"{tag}_power.log")) as handle:
                 text = handle.read()
             annotation = re.search(r"^unannotated\s+(\d+)", text, re.M)
             if annotation is None or int(annotation.group(1)) != 0:
-                raise CheckError(f"the {name} window leaves pins without activity, see {name}_power.log")
+                raise CheckError(f"{tag} leaves pins without activity, see {tag}_power.log")
             parasitics = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
             if parasitics is not None and int(parasitics.group(1)) != 0:
-                raise CheckError(f"{parasitics.group(1)} drivers without parasitics in {args.spef}")
-            power[name] = cell_power(os.path.join(args.work, f"{name}.json"))
+                raise CheckError(f"{parasitics.group(1)} drivers without parasitics in {tag}_power.log")
+            power[tag] = cell_power(os.path.join(args.work, f"{tag}.json"))
         if not args.keep_vcd:
             for name in WINDOWS:
                 os.remove(os.path.join(args.work, f"{name}.vcd"))
@@ -129,28 +137,36 @@ def main():
         return 2
 
     # report
-    ratio = 100.0 * power["idle"][0] / power["load"][0]
+    ratios = {corner: 100.0 * power[f"idle_{corner}"][0] / power[f"load_{corner}"][0] for corner in CORNERS}
     lines = [
         "generated by scripts/power_ratio.py",
         "",
         f"database      {args.def_file}",
-        f"parasitics    {args.spef or 'estimated from placement'}",
-        "corner        typical, gate-level activity of the workload run",
-        "",
-        f"{'window':8} {'from ns':>9} {'to ns':>9} {'cells mW':>10} {'clock mW':>10} {'macros mW':>10}",
+        "activity      gate-level simulation of the workload run, the same windows at each corner",
     ]
-    for name, (start, end) in WINDOWS.items():
-        groups = power[name][1]
-        lines.append(f"{name:8} {figures[start]:9.1f} {figures[end]:9.1f} {power[name][0] * 1e3:10.3f} "
-                     f"{groups['Clock']['total'] * 1e3:10.3f} {groups['Macro']['total'] * 1e3:10.3f}")
-    lines += ["", f"idle / full load   {ratio:.2f}% (limit {args.limit_pct:.2f}%)", "",
-              "run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in times.items()), ""]
+    for corner, label in CORNERS.items():
+        lines.append(f"corner {corner}     {label}, parasitics {spefs[corner] or 'estimated from placement'}")
+    lines += ["", f"{'corner':6} {'window':8} {'from ns':>9} {'to ns':>9} {'cells mW':>10} {'leakage mW':>11} "
+              f"{'clock mW':>10} {'macros mW':>10}"]
+    for corner in CORNERS:
+        for name, (start, end) in WINDOWS.items():
+            cells, groups = power[f"{name}_{corner}"]
+            leakage = groups["Total"]["leakage"] - groups["Macro"]["leakage"] - groups["Pad"]["leakage"]
+            lines.append(f"{corner:6} {name:8} {figures[start]:9.1f} {figures[end]:9.1f} {cells * 1e3:10.3f} "
+                         f"{leakage * 1e3:11.3f} {groups['Clock']['total'] * 1e3:10.3f} "
+                         f"{groups['Macro']['total'] * 1e3:10.3f}")
+    lines.append("")
+    for corner in CORNERS:
+        judged = f"(limit {args.limit_pct:.2f}%)" if corner == JUDGED else "(for comparison)"
+        lines.append(f"idle / full load at {corner}   {ratios[corner]:.2f}% {judged}")
+    lines += ["", "run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in times.items()), ""]
     verdict = 0
-    if ratio > args.limit_pct:
-        lines.append(f"power-ratio: FAIL, idle power {ratio:.2f}% of full load, above {args.limit_pct:.2f}%")
+    if ratios[JUDGED] > args.limit_pct:
+        lines.append(f"power-ratio: FAIL, idle power {ratios[JUDGED]:.2f}% of full load at {JUDGED}, "
+                     f"above {args.limit_pct:.2f}%")
         verdict = 1
     else:
-        lines.append(f"power-ratio: PASS, idle power {ratio:.2f}% of full load")
+        lines.append(f"power-ratio: PASS, idle power {ratios[JUDGED]:.2f}% of full load at {JUDGED}")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[2:]))

@@ -5,18 +5,24 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 
-# typical corner
-set typical_libs {}
+# cell libraries of the corner, TT (0.7 V, 25 C) or SS (0.63 V, 100 C)
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+if {$corner ni {TT SS}} {
+  puts "power_report: unknown corner $corner"
+  exit 1
+}
+set corner_libs {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
-                 SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib} {
-    lappend typical_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                 SIMPLE_%_@_nldm_211120.lib.gz SEQ_%_@_nldm_220123.lib} {
+    lappend corner_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt @ $corner] $group]
   }
 }
-lappend typical_libs \
+# the memory macros have a typical view only
+lappend corner_libs \
   $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
   $platform_dir/lib/NLDM/fakeram_256x64.lib
-foreach lib $typical_libs {
+foreach lib $corner_libs {
   read_liberty $lib
 }
 
