@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 120 [get_clocks clk_sched]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_sched pclk}]
 
-# in functional mode the clock muxes pass the functional clocks and the reset synchronizers are in use
+# in functional mode the clock muxes pass the functional clocks
 set_case_analysis 0 [get_ports scan_mode]
 # scan shift is off in functional mode, so every clock gate follows its functional enable
 set_case_analysis 0 [get_ports scan_en]

@@ -6,7 +6,7 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# in shift mode every clock mux passes scan_clk in place of its functional clock, and the reset synchronizers are bypassed
+# in shift mode every clock mux passes scan_clk in place of its functional clock
 set_case_analysis 1 [get_ports scan_mode]
 
 # derates
@@ -32,7 +32,7 @@ set_output_delay {*}$scan -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
 # functional ports, scan_clk
-# the tester drives and strobes these on scan_clk too, and in scan mode the resets reach the registers directly
+# the tester drives and strobes these on scan_clk too, and the resets reach only their synchronizers, clocked by scan_clk
 set test_inputs [get_ports {rst_core_n rst_sched_n rst_apb_n conv_data[*] conv_valid sd_data[*] sd_valid
     apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set test_outputs [get_ports {eq_* sd_ready apb_prdata[*] apb_pready apb_pslverr}]

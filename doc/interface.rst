@@ -159,7 +159,7 @@ oldest sample).
      - in
      - 1
      -
-     - test mode: scan_clk replaces every functional clock, reset synchronizers are bypassed
+     - test mode: scan_clk replaces every functional clock
    * - scan_en
      - in
      - 1
