@@ -506,14 +506,49 @@ leave half a period or more inside the block.
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
 
-The static IR-drop limit of 3% per rail is judged with the supply fed
-where the DSP's bumps feed it. The bumps stand 54 um apart for each
-rail, with VDD and VSS on alternating columns 27 um apart, and each bump
-has a pad of about 16 um that lands on every M9 strap of its rail beneath
-it (the straps of one rail run every 5.4 um). Over the block's 170 by
-108 um that gives six VDD and eight VSS bumps at y = 27 and 81 um, each
-fed at three straps and three rows of its pad. The on-die path from a
-bump to a cell is then all inside the block, so the block takes the
-whole 3% and no share is left for a level above it. Feeding the grid at
-every M9 strap instead, as an abutted top-level grid would, reads 0.60%
-(whole sign-off run r04) and shows little.
+The specification gives no bump plan, so the supply feed is a
+requirement that the block places on the top level, not a given. The
+static IR-drop limit of 3% per rail is judged with the supply fed at the
+DSP's bumps as listed below. The on-die path from a bump to a cell is
+then all inside the block, so the block takes the whole 3% and no share
+is left for a level above it. A top that feeds the block any other way
+(other bump positions or pitch, smaller pads, pads off the M9 straps, or
+a feed through a grid above the block) is not covered by the IR figure
+of the release run, and the drop must be analysed again with that top's
+feed points.
+
+The bumps stand 54 um apart for each rail in both directions, in two
+rows, with VDD and VSS columns alternating. Each bump has a pad 16 um
+square that lands on every M9 strap of its rail whose centre line lies
+under the pad. The straps of one rail run every 5.4 um and the two rails
+2.7 um apart, so a pad lands on three straps, and on two where it
+overhangs the west or east edge of the die. Positions are pad centres
+in the block's own frame, from the lower left corner of the die with the
+block in orientation R0, and a mirrored copy takes them mirrored.
+
+.. list-table:: Bumps required over the block
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+     - M9 straps under each pad, x of the strap centre (um)
+   * - VDD
+     - 33.21, 87.21, 141.21
+     - 27.0, 81.0
+     - 27.81, 33.21, 38.61 / 81.81, 87.21, 92.61 / 135.81, 141.21, 146.61
+   * - VSS
+     - 3.51, 57.51, 111.51, 165.51
+     - 27.0, 81.0
+     - 3.51, 8.91 / 52.11, 57.51, 62.91 / 106.11, 111.51, 116.91 /
+       160.11, 165.51
+
+That is six VDD and eight VSS bumps. The sign-off configuration feeds
+each pad at nine points, on each strap under it at the pad's centre and
+6 um north and south of it. The die is 169.776 um wide, which is not a
+multiple of the 54 um bump pitch, so copies placed side by side at the
+die pitch see the bump grid at different offsets, and the west and east
+VSS pads overhang the die by 4.5 and 3.7 um. A top that places copies
+that way must give each copy's own feed points to the analysis. Feeding
+the grid at every M9 strap instead, as an abutted top-level grid would,
+reads 0.60% (whole sign-off run r04) and shows little.
