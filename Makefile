@@ -33,6 +33,7 @@ include Makefile.flow
 include Makefile.dft
 include Makefile.checks
 include Makefile.views
+include Makefile.bench
 include tools/sim.mk
 
 cases:

@@ -1623,10 +1623,76 @@ module bmrx_tb;
     check_counters();
   endtask
 
+  // BURSTS through bit 15 and into saturation
+  localparam int BURST_PITCH = 16 + 24;
+  longint bursts_driven = 0;
+
+  task automatic expect_counters(string when);
+    logic [31:0] r;
+    apb_read(A_COUNTERS, r);
+    if (r[15:0] != 16'(cnt_bursts))
+      fail($sformatf("COUNTERS.BURSTS read %0d, expected %0d (%s)", r[15:0], cnt_bursts, when));
+    if (r[23:16] != 8'(cnt_late))
+      fail($sformatf("COUNTERS.LATE_DROPS read %0d, expected %0d (%s)", r[23:16], cnt_late, when));
+    if (r[31:24] != 8'(cnt_missed))
+      fail($sformatf("COUNTERS.MISSED read %0d, expected %0d (%s)", r[31:24], cnt_missed, when));
+  endtask
+
+  // slots of one LEN unit, each a wake gap after the last slot end, so every wake but the first falls on START
+  task automatic burst_train(int count);
+    bmrx_tb_ref m;
+    longint start, first;
+    logic [7:0] src;
+    start = timer + 200;
+    for (int i = 0; i < count; i++) begin
+      src = 8'(bursts_driven);
+      m = new_slot(src, start, 1);
+      if (i > 0 && m.wake != start) fail($sformatf("bench error: slot %0d wakes at %0d, start %0d", bursts_driven, m.wake, start));
+      stim_zero(m.wake - 4, m.stop + 8);
+      first = 8 * start + rnd(0, 7);
+      stim_burst(first, int'(8 * m.stop - first), rnd(32, 60));
+      finish_slot(m);
+      if (!m.onset) fail($sformatf("bench error: slot %0d has no onset", bursts_driven));
+      sd_push(descriptor(1, start, src));
+      bursts_driven++;
+      start += BURST_PITCH;
+    end
+    wait_timer(m.stop + d_active + 40);
+    if (expq.size() != 0) fail($sformatf("%0d expected words of the burst train not seen", expq.size()));
+    wait_idle();
+  endtask
+
+  task automatic test_burst_count();
+    wait_timer(300);
+
+    // a lead shorter than the longest window, so no slot measures the floor
+    apb_write(A_LEAD, 32'd8);
+    strict = 1;
+    expect_counters("before the first burst");
+
+    burst_train(32767);
+    expect_counters("bit 15 still clear");
+    burst_train(1);
+    expect_counters("bit 15 just set");
+    burst_train(32767);
+    expect_counters("at the limit");
+    burst_train(8);
+    expect_counters("saturated");
+
+    if (cnt_bursts != 65535 || cnt_late != 0 || cnt_missed != 0)
+      fail($sformatf("bench error: bench counts %0d bursts, %0d late, %0d missed", cnt_bursts, cnt_late, cnt_missed));
+    $display("burst_count: %0d bursts at a pitch of %0d cycles, done at %0.1f ns", bursts_driven, BURST_PITCH, $realtime);
+    $display("FIGURE burst_count_bursts %0d", bursts_driven);
+  endtask
+
   // watchdog
   real watchdog_ns = 200000.0;
 
   initial begin
+    string run;
+    run = test;
+    void'($value$plusargs("test=%s", run));
+    if (run == "burst_count") watchdog_ns = 4.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL watchdog: run not finished after %0.0f ns", watchdog_ns);
@@ -1666,6 +1732,7 @@ module bmrx_tb;
       "resets_side": test_resets(0);
       "cache_race": test_cache_race();
       "detector": test_detector();
+      "burst_count": test_burst_count();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
