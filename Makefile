@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
   if [ ! -f $$f ] || [ "$$(cat $$f)" != "$$h" ]; then echo $$h > $$f; fi; \
   echo $$f)
 
-.PHONY: all cases model-test bench-signoff signoff clean
+.PHONY: all cases model-test bench-signoff signoff release clean
 
 all: place
 
@@ -87,6 +87,15 @@ ci:
 signoff:
 	$(MAKE) route
 	$(MAKE) views
-	$(MAKE) check-floorplan scan xprop xprop-bad check-views check-views-bad
-	signoff run signoff/bmrx.toml -j $(THREADS) --out $(BUILD)/signoff/bmrx
-	$(MAKE) checks
+	$(MAKE) check-floorplan scan xprop xprop-bad check-views check-views-bad bench-long bench-long-bad
+	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
+	$(MAKE) checks checks-bad
+
+# the release run: the same from a clean checkout with the release bars, whose record check compares
+# with the committed runs/signoff.csv; the record is then renewed from the same build in a run of its
+# own, with the checks that give the recorded figures
+record_checks := bench,size,placement,routing,power,slack,constrained,exceptions
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	signoff run signoff/bmrx.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record
