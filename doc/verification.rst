@@ -298,14 +298,33 @@ The four late onsets are 48 cycles apart while the replay region runs,
 so the buffer addresses of their detection words take all four values
 of address bits 5 and 4.
 
-The BURSTS field of COUNTERS is not driven to its upper half by any run.
-Bit 15 is first set by burst 32,768, and a slot holds at most one burst
-and lasts at least 40 cycles (16 words and the wake gap), so that takes
-at least 1.31 million clk_core cycles (1.17 ms) of slots. That is about
-five times the simulated time of all other runs together (about 220 us),
-at full activity, and the gate-level runs repeat every run, so no run
-checks the counter's top bit or its saturation. A mutant that only
-changes that bit survives for this reason.
+The BURSTS field of COUNTERS is not driven to its upper half by any of
+the ten runs. Bit 15 is first set by burst 32,768, and a slot holds at
+most one burst and lasts at least 40 cycles (16 words and the wake gap),
+so that takes at least 1.31 million clk_core cycles (1.17 ms) of slots.
+That is about five times the simulated time of all other runs together
+(about 220 us), at full activity, and the gate-level runs repeat every
+run. The sign-off mutants check therefore still counts the mutant that
+only changes that bit as a survivor.
+
+The long run ``+test=burst_count`` covers it outside the ten. It sends
+65,543 slots of LEN 1, each 40 cycles after the last, so that every wake
+but the first of a train falls on START and every slot holds a burst of
+amplitude 32 to 60 from its first word to its end. The sources cycle
+through all 256 IDs and WAKE_LEAD is 8, so no slot measures the floor.
+Every east-port word is compared with the reference, and COUNTERS is
+read and compared exactly after trains of 32,767, 1, 32,767 and 8
+bursts: at 0 before the first, then 32,767, 32,768 (bit 15 just set),
+65,535 at the limit and 65,535 again, saturated, with LATE_DROPS and
+MISSED at 0. The run simulates 2.33 ms in about 17 s.
+``make bench-long`` builds the testbench with Verilator and runs it, and
+``make bench-long-bad`` builds it on a copy of the RTL with bit 15 of the
+incremented count stuck at 0 and passes only when the run fails on the
+read of 32,768 (it reads 0). Both run in ``make signoff``, outside CI,
+because each build takes about 3.5 minutes. The counter is read only
+between trains, while the block is idle, never during a count, and the
+40-cycle pitch is the densest with a full detection interval, not the
+densest legal one (25 cycles leave a one-word interval).
 
 A run ends with BENCH PASS, or with BENCH FAIL after the errors it found
 (at most 12 are listed). A watchdog ends a run after 200 us of simulated
