@@ -33,7 +33,6 @@ include Makefile.flow
 include Makefile.dft
 include Makefile.checks
 include Makefile.views
-include Makefile.bench
 include tools/sim.mk
 
 cases:

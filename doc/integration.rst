@@ -2,61 +2,85 @@ Integration notes
 =================
 
 bmrx is delivered to the DSP's top-level integration as a hardened,
-flat block with the views below. ``make views`` builds them from the
-routed layout (``build/pnr/7_eco``) into ``build/views``, and
-``make views-commit`` copies the LEF, Liberty and SDC views into
-``views/``, where the sign-off command's rebuilt check compares them
-with the ones just built. The GDS, netlist and SPEF are built only,
-never committed. The figures in these notes are from run r09 (routed
-layout of commit 6274a7c, views of commit 491ce8e).
+flat block with the views below. The DSP places eight copies of it, one
+for each port. ``make views`` builds the views from the routed layout
+(``build/pnr/7_eco``) into ``build/views``, and ``make views-commit``
+copies the LEF, Liberty and SDC views into ``views/``, where the
+sign-off command's rebuilt check compares them with the ones just built.
+The GDS, netlist, SPEF and clock report are built only, never committed.
+The figures in these notes are from the release run r11 (release 1.0,
+the routed layout of commit 6274a7c rebuilt from a clean checkout).
 
 Views
 -----
+
+The views answer the Delivery section of the specification (GDS,
+scan-inserted netlist, SPEF, SDC for both modes, LEF abstract and a clock
+report with the trunk and per-region latencies). The Liberty models are
+added so that the top can time the block without its netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Corner
      - Contents
    * - GDS
      - ``bmrx.gds``
+     - none
      - the routed block merged with the ASAP7 cell layouts; the nine
        memory macros have no layout in the kit and stand as empty cells
        of their names
    * - Scan-inserted netlist
      - ``bmrx.v``
+     - none
      - the routed netlist with the eight scan chains, clock trees, hold
        and port buffers and the tap cells, without fill
    * - SPEF
      - ``bmrx.spef``
+     - the kit's one RC corner
      - the routed layout extracted with the platform's rules, equal to
        the sign-off extraction; its divider is ``|`` because the flat
        netlist's names hold ``/`` as a character
    * - SDC
      - ``bmrx_func.sdc``, ``bmrx_shift.sdc``
+     - any; reference pins chosen at SS
      - the two modes' constraints as timed on this layout, with every
        port budget's reference register written out
    * - LEF abstract
      - ``bmrx.lef``
+     - none
      - outline, signal pins on M4 and M5, supply pins on M9, and every
        layer from M1 to M9 blocked over the whole block
    * - Liberty
-     - ``bmrx_func_ss.lib``, ``_tt``, ``_ff``, ``bmrx_shift_ss.lib``,
-       ``_ff``
+     - ``bmrx_func_ss.lib``, ``bmrx_func_tt.lib``, ``bmrx_func_ff.lib``,
+       ``bmrx_shift_ss.lib``, ``bmrx_shift_ff.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), each
+       with the one RC corner
      - extracted timing models, one per mode and corner
    * - Clock report
      - ``bmrx_clock_report.txt``
-     - trunk, regional gate and per-region latencies of clk_core, and
-       the latencies of clk_sched and pclk, at SS
+     - SS with 5% OCV
+     - trunk, regional gate and per-region latencies of clk_core, early
+       and late, the latencies of clk_sched and pclk, and the worst gate
+       enable path
+
+The extraction rules of the kit hold a single RC corner, so there is no
+minimum or maximum RC extraction. The one SPEF is used at SS, TT and FF
+alike, by sign-off and by every timing model, and the fast models are
+written with it. Hold at the top is therefore judged with nominal wire
+delays inside the block. Faster wires at the fast corner are covered
+only by the block's own hold margin (+9.7 ps at FF in both modes) and by
+the 5% early derate.
 
 Each timing model is written in a session with only its own corner's
 libraries loaded. With several corners loaded, the fast model would take
 the slow clock-to-output and hide hold misses at the top. The models are
 written from the mode's constraints without their driving cell, because
 the model would otherwise add that cell's delay to every arc. The
-models' ``area`` attribute is the area of the block's cells and macros (9,943 um2),
-and the block's footprint is the LEF's 169.776 x 108.000 um.
+models' ``area`` attribute is the area of the block's cells and macros
+(9,943 um2), and the block's footprint is the LEF's 169.776 x 108.000 um.
 
 The views check (``make check-views``) holds every view to the routed
 netlist: LEF and Liberty pins equal the netlist's 676 ports in name and
@@ -70,36 +94,146 @@ a fast model that carries the slow corner's delays
 Outline and pins
 ----------------
 
-The die is 169.776 x 108.000 um (18,336 um2). The converter bus enters
-on the west edge and the equalizer bus leaves on the east edge, both on
-M4. Clocks, resets, the slot descriptor port, APB and scan are on the
-north edge on M5, with clk_core at its centre. Pins stand on a 0.384 um
-pitch. The order of the pins is given in the floorplan document, section
-Pins. Signals inside the block use M2 to M7, and M8 and M9 carry only
-its power grid, so the top routes nothing over the block.
+The die is 169.776 x 108.000 um (18,336 um2), with its origin at the
+lower left corner. Signals inside the block use M2 to M7, and M8 and M9
+carry only its power grid. The LEF blocks every layer from M1 to M9 over
+the whole block, so the top routes nothing over it and reaches it only at
+its pins. Pin positions below are the centres of the pin shapes in the
+block's own frame (orientation R0), in um.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position
+   * - west (x = 0)
+     - M4
+     - conv_data[255:0], conv_valid
+     - y = 4.860 to 103.164
+   * - east (x = 169.776)
+     - M4
+     - eq_data[255:0], eq_source_id[7:0], eq_onset_phase[4:0],
+       eq_burst_end, eq_burst_start, eq_valid
+     - y = 1.980 to 106.044
+   * - north (y = 108.000)
+     - M5
+     - apb_paddr, apb_penable, apb_pprot, apb_prdata, apb_pready,
+       apb_psel, apb_pslverr, apb_pstrb, apb_pwdata, apb_pwrite
+     - x = 45.708 to 79.116
+   * - north
+     - M5
+     - pclk, clk_sched, clk_core, scan_clk
+     - x = 81.036, 82.956, 84.876, 86.796
+   * - north
+     - M5
+     - sd_data[31:0], sd_ready, sd_valid, rst_apb_n, rst_core_n,
+       rst_sched_n, scan_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - x = 88.716 to 109.452
+   * - over the block
+     - M9
+     - VDD, VSS
+     - straps across the whole height (section Supply)
+
+Pins stand on a 0.384 um pitch, eight routing tracks. The order of the
+pins along each edge is given in the floorplan document, section Pins.
+Every pin centre lies on a track of its layer with the platform's track
+offset of 12 nm and pitch of 48 nm (M4 tracks run east to west, M5 tracks
+north to south).
+
+A copy may be placed in any of the orientations R0, MX, MY and R180
+(DEF N, FS, FN and S). The turned orientations (R90 and its mirrors) are
+not allowed, because they would turn the gate and metal directions of
+the kit's cells. Mirroring moves the pins to the opposite edge (MX puts
+the control pins on the south edge, MY puts the converter bus on the
+east edge) and shifts them by half a track against the top's grid, since
+the die's width and height are whole multiples of the 48 nm pitch. For
+every pin to land on a track and every cell row on the top's placement
+grid (0.054 um sites, 0.270 um rows), the lower left corner of a placed
+copy must stand at:
+
+.. list-table:: Placement of a copy
+   :header-rows: 1
+
+   * - Orientation
+     - x of the placed outline's lower left corner
+     - y of the placed outline's lower left corner
+   * - R0 (N)
+     - a multiple of 0.432 um
+     - a multiple of 2.160 um
+   * - MX (FS)
+     - a multiple of 0.432 um
+     - 1.080 um plus a multiple of 2.160 um
+   * - MY (FN)
+     - 0.216 um plus a multiple of 0.432 um
+     - a multiple of 2.160 um
+   * - R180 (S)
+     - 0.216 um plus a multiple of 0.432 um
+     - 1.080 um plus a multiple of 2.160 um
+
+The supply feed of section Supply is given in the block's frame and
+turns with the copy.
 
 Supply
 ------
 
 VDD and VSS are M9 straps 1.6 um wide across the whole height of the
 block, one strap of each rail every 5.4 um and the two rails 2.7 um
-apart. The block expects the DSP's bumps on these straps as the plan
-describes (section Supply feed points). Fed there, the static drop at
-sign-off is 1.94% on VDD and 1.92% on VSS, inside the 3% per rail of the
-specification, so the block takes the whole budget and leaves none for
-a level above it. The macros' power is estimated from their typical
-views and a stated figure, so the drop is an estimate too.
+apart. They are the LEF's supply pins. Below them an M8 mesh and the
+rails of every row carry the current, and the block has no other supply
+pin. It runs from one supply at 0.63 to 0.77 V over the corners.
+
+The specification gives no bump plan, so the feed is the block's
+requirement on the top. The static IR drop of the release run, 1.94% on
+VDD and 1.92% on VSS against the 3% per rail of the specification, holds
+only for a top that feeds the block from the DSP's bumps as follows:
+
+.. list-table:: Bumps required over each copy, in the block's frame
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+     - M9 straps under each pad, x of the strap centre (um)
+   * - VDD
+     - 33.21, 87.21, 141.21
+     - 27.0, 81.0
+     - 27.81, 33.21, 38.61 / 81.81, 87.21, 92.61 / 135.81, 141.21, 146.61
+   * - VSS
+     - 3.51, 57.51, 111.51, 165.51
+     - 27.0, 81.0
+     - 3.51, 8.91 / 52.11, 57.51, 62.91 / 106.11, 111.51, 116.91 /
+       160.11, 165.51
+
+Each pad is 16 um square and lands on every strap of its rail whose
+centre line lies under it. The west and east VSS pads overhang the die
+by 4.5 and 3.7 um. The block takes the whole 3% and leaves none for a
+level above it. A top that feeds a copy any other way (other positions,
+a pitch that drifts across the copies, smaller pads or a feed through a
+grid of its own) is not covered by that figure, and the drop must be
+analysed again with the copy's own feed points, which the sign-off
+configuration takes as its power sources. Because the die is not a
+whole multiple of the 54 um bump pitch wide, copies placed side by side
+at the die pitch see the bump grid at different offsets. The macros'
+power is estimated from their typical views and a stated figure (3.0 mW
+for each replay macro, 1.0 mW for the cache), so the drop is an estimate
+too. The plan gives the derivation (section Supply feed points).
 
 Clocks
 ------
 
 clk_core, clk_sched and pclk each drive only their own clock mux, and
 scan_clk drives the three muxes through one buffer, so each clock pin
-has a small load. The mean
-arrival at the registers, as the sign-off command measures it (midway
-between early and late), is:
+has a small load. The block's clock trees start at those muxes. The
+Liberty models carry the latencies in every arc, so the top balances its
+own tree against the models and sets no latency for the block in its
+SDC. Where the top instead builds its tree to the block's clock pins as
+sinks with an insertion delay, it takes the mean arrival at the
+registers, as the sign-off command measures it (midway between early and
+late):
 
-.. list-table:: Mean clock arrival at the registers (ps)
+.. list-table:: Mean clock arrival at the registers (ps), release run r11
    :header-rows: 1
 
    * - Clock
@@ -128,78 +262,218 @@ between early and late), is:
      - 216.2
      - 172.2
 
-At SS, the late arrival of clk_core is 66.8 ps at the tap point of the
-trunk and 273.5 to 307.5 ps at the flops and macro clock pins, a skew of
-34.0 ps over the whole domain. The clock report lists the trunk, each
-regional gate and each region:
+The clock report gives the latencies at SS with the 5% OCV derate
+(late 1.05, early 0.95 on cells and nets). clk_core reaches the tap
+point of its trunk, the root buffer beside the clock mux, at 66.8 ps late
+and 54.0 ps early, and the four regional gates at 67.4 to 67.8 ps late.
 
-.. list-table:: clk_core late arrival by region at SS (ps)
+.. list-table:: Latency by clock and region at SS with OCV (ps), release run r11
    :header-rows: 1
 
-   * - Region
+   * - Clock
+     - Region
      - Sinks
-     - Minimum
-     - Maximum
-   * - detect
+     - Earliest early
+     - Earliest late
+     - Latest late
+   * - clk_core
+     - detect
      - 6,901
-     - 283.9
-     - 290.7
-   * - replay
+     - 233.4
+     - 284.0
+     - 290.4
+   * - clk_core
+     - replay (with the eight replay macros)
      - 575
-     - 273.5
-     - 299.1
-   * - gain
+     - 230.7
+     - 273.2
+     - 298.4
+   * - clk_core
+     - gain
      - 1,554
-     - 303.4
-     - 307.5
-   * - output
+     - 254.0
+     - 301.7
+     - 306.1
+   * - clk_core
+     - output
      - 272
-     - 294.5
-     - 297.2
-   * - ungated
+     - 250.3
+     - 294.6
+     - 297.6
+   * - clk_core
+     - ungated (with the cache macro)
      - 658
-     - 288.8
-     - 296.6
+     - 244.6
+     - 288.1
+     - 295.5
+   * - clk_sched
+     - all
+     - 145
+     - 236.9
+     - 272.6
+     - 273.9
+   * - pclk
+     - all
+     - 90
+     - 267.9
+     - 306.9
+     - 308.1
 
-clk_sched reaches its 145 registers at 272.8 to 274.2 ps and pclk its
-90 registers at 306.3 to 307.5 ps. The Liberty models carry these
-latencies in every arc, so the top balances its own clock tree against
-the models, not against a latency in the SDC.
+Over the whole clk_core domain the insertion delay is at most 306.1 ps
+(limit 350) and the skew, latest late against earliest early with no
+credit for the common path, 75.4 ps (limit 80).
 
 Port timing
 -----------
 
-The port budgets of the specification are set against the mean clock
-arrival of the port's clock, through a reference register near that
-mean (``-reference_pin`` in the hand-off SDC). The converter inputs have
-320 ps of input delay and the equalizer outputs 400 ps of output delay
-on clk_core, the slot descriptor port 1.8 ns on clk_sched and APB 4.5 ns
-on pclk. The models' setup, hold and clock-to-output arcs are what the
-top must meet. The block's own hold slack is +9.7 ps at FF in both
-modes, which leaves the few picoseconds that hold inside a block can
-lose in a flat timing run at the top.
+The port budgets of the specification count from the mean clock arrival
+at the port's registers. The constraints state them through a reference
+register whose clock pin the port's clock reaches near that mean
+(``-reference_pin`` in the hand-off SDC). A budget of 320 ps on a
+converter input therefore means that the data is stable 320 ps after the
+clock edge reaches the block's registers, not after it reaches the
+clk_core pin, so the block's insertion delay is already inside the
+budget. The reference pins are chosen at SS and stand for every corner.
 
-The resets are asynchronous inputs with the minimum lengths of the
-interface specification (section Resets). They are bounded to one core
-period, which the top's reset tree must meet.
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Reference register
+   * - conv_data, conv_valid, scan_in[5:0] (inputs)
+     - clk_core
+     - 320 ps input delay
+     - ``u_front/u_detector/u_energy/g_window[0].energy[16]``
+   * - eq_*, scan_out[5:0] (outputs)
+     - clk_core
+     - 400 ps output delay
+     - same
+   * - sd_data, sd_valid, scan_in[6]; sd_ready, scan_out[6]
+     - clk_sched
+     - 1.8 ns each way
+     - ``u_fifo/entries[1][4]``
+   * - apb_* inputs, scan_in[7]; apb_prdata, apb_pready, apb_pslverr,
+       scan_out[7]
+     - pclk
+     - 4.5 ns each way
+     - ``u_apb/held_wdata[25]``
+   * - every input and output in shift mode
+     - scan_clk
+     - 3.0 ns each way
+     - ``u_front/u_detector/u_energy/g_window[0].energy[16]``
+
+The minimum input and output delays are 0, so hold at the ports is
+judged for data that changes at the clock edge. Every port has a buffer
+next to its pin. The models' setup, hold and clock-to-output arcs are
+what the top must meet. The block's own hold slack is +9.7 ps at FF in
+both modes, which leaves the few picoseconds that hold inside a block
+can lose in a flat timing run at the top.
+
+The resets have no clock. Each is bounded to one core period (888.9 ps)
+from its pin to the first stage of its synchronizers.
+
+Resets
+------
+
+Each reset input is low-active and enters a two-flop synchronizer in
+every domain that it reaches, so it can be asserted and released at any
+time, in any order and independently of the others. The interface
+specification gives the effect of each (section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domains
+     - Minimum length
+     - First access after the release
+   * - rst_core_n
+     - clk_core, clk_sched, pclk
+     - 40 ns
+     - The cache is cleared for 256 clk_core cycles after the core leaves
+       reset. Descriptors are accepted into the FIFO once sd_ready rises
+       and wait there until the clear is done, and an APB access to the
+       cache waits for it. Other APB accesses are served from the first
+       pclk cycle after the pclk-side synchronizers release.
+   * - rst_sched_n
+     - clk_sched, clk_core
+     - 16 ns
+     - sd_ready rises one clk_sched cycle after the clk_sched-side
+       synchronizers release.
+   * - rst_apb_n
+     - pclk, clk_core
+     - 40 ns
+     - An APB access is accepted from the first pclk cycle in which the
+       pclk-side synchronizers have released.
+
+At power-up, all three resets are held low together for at least 40 ns
+with every clock running, and may then be released in any order. Each
+minimum length is three periods of the slowest clock that the reset
+reaches, so that every synchronizer samples it on at least two edges.
+A reset shorter than that is not seen in every domain.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: six on clk_core
-of 1,657 or 1,658 flops, one on clk_sched of 145 flops and one on pclk
-of 90 flops. The chains are built from SDFH flops, which have only an
-inverted output, so chains 0, 1, 3, 4, 5 and 6 invert the shifted
-pattern and chains 2 and 7 pass it true. In shift mode scan_mode and
-scan_en are held high, scan_clk clocks every flop through the clock
-muxes, and the shift mode's SDC times the chains and the functional
-ports on scan_clk. In functional mode both are held low.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
-Not delivered
--------------
+.. list-table::
+   :header-rows: 1
 
-The memory macros have typical views only, so every arc that passes
-through one of them is an estimate. The timing models have no power or
-noise data. The models leave out the exceptions with ``-through`` or
-``-to``, which bound only the paths between the block's own
-asynchronous clocks, so they are tighter than the block there.
+   * - Chains
+     - Clock domain in func
+     - Flops each
+     - Pattern
+   * - 0, 1, 3, 4, 5
+     - clk_core
+     - 1,657 or 1,658
+     - inverted
+   * - 2
+     - clk_core
+     - 1,657 or 1,658
+     - true
+   * - 6
+     - clk_sched
+     - 145
+     - inverted
+   * - 7
+     - pclk
+     - 90
+     - true
+
+That is 10,178 flops, every flop of the block. The chains are built from
+SDFH flops, which have only an inverted output, so a chain passes the
+pattern true or inverted by the parity of its length. In test,
+scan_mode is held high: every clock mux then passes scan_clk in place of
+its functional clock, so scan_clk clocks every flop and every memory
+macro. scan_en selects shift and is also the test enable of the four
+regional clock gates, which it holds open during shift. In functional
+mode scan_mode and scan_en are held low.
+
+The shift SDC times the block at 100 MHz (scan_clk period 10 ns, 300 ps
+of setup uncertainty and 8 ps of hold). It holds scan_mode at 1 by case
+analysis and times scan_en as a data input, so shift and capture cycles
+are both covered. It assumes of the tester that every input, scan_en,
+scan_in and the functional inputs and resets alike, changes 0 to 3.0 ns
+after the scan_clk edge reaches the block's registers, and that every
+output is strobed no earlier than 3.0 ns before the next one. The
+worst setup slack in shift is +5.18 ns at SS (scan_en to an SE pin) and
+the worst hold slack +9.7 ps at FF, so scan_clk can run faster than
+100 MHz, but only 100 MHz is signed off.
+
+Estimates and what is not delivered
+-----------------------------------
+
+The memory macros have typical views only. Every arc that passes through
+one of them is therefore an estimate, timed with a 10% derate in place
+of 5%, and so are the macros' power and the IR drop that rests on it.
+The Liberty models have no power or noise data. They leave out the
+exceptions with ``-through`` or ``-to``, which bound only the paths
+between the block's own asynchronous clocks, so they are tighter than
+the block there. There is no minimum-RC SPEF, because the kit has one RC
+corner. The GDS holds no layout of the memory macros. DRC was judged on
+38 of the die's 187 windows, as the sign-off command draws them, and LVS
+traced the GDS's metal and vias to the cells' pins without extracting
+devices, since the kit has no LVS deck.
