@@ -61,3 +61,38 @@ xprop-bad:
 	grep -q 'closed during the core reset' $(SIM_OUT)/xprop_bad/gate_open.log
 	! grep -q '^BENCH PASS' $(SIM_OUT)/xprop_bad/gate_open.log
 	@echo "xprop-bad: the reset check failed on both bad inputs, as it must"
+
+# long burst-count run, outside the bench's short runs
+LONG_ARGS := +test=burst_count $(BENCH_PERIOD)
+BURSTS_LINE := bursts <= bursts + 16'd1;
+BURSTS_MUTANT := bursts <= {1'b0, bursts[14:0] + 15'd1};
+BURSTS_MESSAGE := COUNTERS.BURSTS read 0, expected 32768
+
+.PHONY: bench-long bench-long-bad
+
+bench-long:
+	mkdir -p $(SIM_OUT)/long
+	start=$$(date +%s); rc=0; \
+	  $(SIM_CMD) -f tb/bmrx_tb.f --top bmrx_tb $(LONG_ARGS) > $(SIM_OUT)/long/run.log 2>&1 || rc=$$?; \
+	  echo "bench-long: exit $$rc, $$(( $$(date +%s) - start )) s"; test $$rc -eq 0
+	! grep -m 5 -e '^ERROR' -e 'BENCH FAIL' $(SIM_OUT)/long/run.log
+	grep -h '^FIGURE' $(SIM_OUT)/long/run.log
+	test "$$(tail -1 $(SIM_OUT)/long/run.log)" = "BENCH PASS"
+	@echo "bench-long: BENCH PASS"
+
+# the mutant that no short run reaches, bit 15 of the incremented BURSTS stuck at 0, in a copy of the
+# RTL; passes only when the run fails on the count read just after bit 15 sets
+bench-long-bad:
+	mkdir -p $(SIM_OUT)/long_bad
+	sed "s/$(BURSTS_LINE)/$(BURSTS_MUTANT)/" rtl/bmrx_regs.sv > $(SIM_OUT)/long_bad/bmrx_regs.sv
+	test "$$(diff rtl/bmrx_regs.sv $(SIM_OUT)/long_bad/bmrx_regs.sv | grep -c '^>')" = 1
+	grep -qF "$(BURSTS_MUTANT)" $(SIM_OUT)/long_bad/bmrx_regs.sv
+	sed 's#^rtl/bmrx_regs.sv#$(SIM_OUT)/long_bad/bmrx_regs.sv#' tb/bmrx_tb.f > $(SIM_OUT)/long_bad/files.f
+	grep -q '^$(SIM_OUT)/long_bad/bmrx_regs.sv' $(SIM_OUT)/long_bad/files.f
+	! grep -q '^rtl/bmrx_regs.sv' $(SIM_OUT)/long_bad/files.f
+	$(SIM_CMD) -f $(SIM_OUT)/long_bad/files.f --top bmrx_tb $(LONG_ARGS) > $(SIM_OUT)/long_bad/run.log 2>&1 || true
+	grep -F "$(BURSTS_MESSAGE)" $(SIM_OUT)/long_bad/run.log \
+	  || { echo "bench-long-bad: the mutant run did not fail on BURSTS"; tail -5 $(SIM_OUT)/long_bad/run.log; exit 1; }
+	grep -q '^BENCH FAIL' $(SIM_OUT)/long_bad/run.log
+	! grep -q 'BENCH PASS' $(SIM_OUT)/long_bad/run.log
+	@echo "bench-long-bad: the burst count run fails on the mutant, as it must"
