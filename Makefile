@@ -78,6 +78,7 @@ ci:
 	$(MAKE) check-placed
 	$(MAKE) check-placed-bad
 	$(MAKE) scan
+	$(MAKE) bench-long bench-long-bad
 	$(MAKE) eq-placed
 	$(MAKE) early
 

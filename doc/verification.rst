@@ -316,12 +316,11 @@ Every east-port word is compared with the reference, and COUNTERS is
 read and compared exactly after trains of 32,767, 1, 32,767 and 8
 bursts: at 0 before the first, then 32,767, 32,768 (bit 15 just set),
 65,535 at the limit and 65,535 again, saturated, with LATE_DROPS and
-MISSED at 0. The run simulates 2.33 ms in about 17 s.
-``make bench-long`` builds the testbench with Verilator and runs it, and
-``make bench-long-bad`` builds it on a copy of the RTL with bit 15 of the
-incremented count stuck at 0 and passes only when the run fails on the
-read of 32,768 (it reads 0). Both run in ``make signoff``, outside CI,
-because each build takes about 3.5 minutes. The counter is read only
+MISSED at 0. The run simulates 2.33 ms. ``make bench-long`` runs it in
+the simulator in about 35 s with the build, and ``make bench-long-bad``
+runs it on a copy of the RTL with bit 15 of the incremented count stuck
+at 0 and passes only when the run fails on the read of 32,768 (it reads
+0). Both run in CI and in ``make signoff``. The counter is read only
 between trains, while the block is idle, never during a count, and the
 40-cycle pitch is the densest with a full detection interval, not the
 densest legal one (25 cycles leave a one-word interval).
