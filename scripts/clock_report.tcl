@@ -54,6 +54,9 @@ if {$spef ne ""} {
   set parasitics "estimated from placement"
 }
 
+# a full timing update first, since latencies read pin by pin before it came out up to 1.4 ps lower
+with_output_to_variable worst_setup [list report_worst_slack -max]
+
 # limits, in ps
 set limit_gate 160.0
 set limit_gate_spread 20.0
