@@ -98,3 +98,12 @@ corner.
      - 0
      - 0
      - 10,003 (58.9%)
+   * - r10
+     - 9ba552e (layout 6274a7c)
+     - whole sign-off with the outline goal, SIGNOFF PASS, closure record
+     - +24.7
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,003 (58.9%)
