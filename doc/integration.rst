@@ -8,8 +8,9 @@ for each port. ``make views`` builds the views from the routed layout
 copies the LEF, Liberty and SDC views into ``views/``, where the
 sign-off command's rebuilt check compares them with the ones just built.
 The GDS, netlist, SPEF and clock report are built only, never committed.
-The figures in these notes are from the release run r11 (release 1.0,
-the routed layout of commit 6274a7c rebuilt from a clean checkout).
+The figures in these notes are from the whole sign-off run r10 on the
+routed layout of commit 6274a7c and the project's own checks on the same
+layout.
 
 Views
 -----
@@ -185,7 +186,7 @@ rails of every row carry the current, and the block has no other supply
 pin. It runs from one supply at 0.63 to 0.77 V over the corners.
 
 The specification gives no bump plan, so the feed is the block's
-requirement on the top. The static IR drop of the release run, 1.94% on
+requirement on the top. The static IR drop of run r10, 1.94% on
 VDD and 1.92% on VSS against the 3% per rail of the specification, holds
 only for a top that feeds the block from the DSP's bumps as follows:
 
@@ -233,7 +234,7 @@ sinks with an insertion delay, it takes the mean arrival at the
 registers, as the sign-off command measures it (midway between early and
 late):
 
-.. list-table:: Mean clock arrival at the registers (ps), release run r11
+.. list-table:: Mean clock arrival at the registers (ps), run r10
    :header-rows: 1
 
    * - Clock
@@ -267,7 +268,7 @@ The clock report gives the latencies at SS with the 5% OCV derate
 point of its trunk, the root buffer beside the clock mux, at 66.8 ps late
 and 54.0 ps early, and the four regional gates at 67.4 to 67.8 ps late.
 
-.. list-table:: Latency by clock and region at SS with OCV (ps), release run r11
+.. list-table:: Latency by clock and region at SS with OCV (ps), run r10
    :header-rows: 1
 
    * - Clock
@@ -279,49 +280,49 @@ and 54.0 ps early, and the four regional gates at 67.4 to 67.8 ps late.
    * - clk_core
      - detect
      - 6,901
-     - 233.4
-     - 284.0
-     - 290.4
+     - 233.5
+     - 283.9
+     - 290.7
    * - clk_core
      - replay (with the eight replay macros)
      - 575
-     - 230.7
-     - 273.2
-     - 298.4
+     - 231.0
+     - 273.5
+     - 299.1
    * - clk_core
      - gain
      - 1,554
-     - 254.0
-     - 301.7
-     - 306.1
+     - 255.3
+     - 303.4
+     - 307.5
    * - clk_core
      - output
      - 272
-     - 250.3
-     - 294.6
-     - 297.6
+     - 250.2
+     - 294.5
+     - 297.2
    * - clk_core
      - ungated (with the cache macro)
      - 658
-     - 244.6
-     - 288.1
-     - 295.5
+     - 245.4
+     - 288.8
+     - 296.6
    * - clk_sched
      - all
      - 145
-     - 236.9
-     - 272.6
-     - 273.9
+     - 237.2
+     - 272.8
+     - 274.2
    * - pclk
      - all
      - 90
-     - 267.9
-     - 306.9
-     - 308.1
+     - 267.4
+     - 306.3
+     - 307.5
 
-Over the whole clk_core domain the insertion delay is at most 306.1 ps
+Over the whole clk_core domain the insertion delay is at most 307.5 ps
 (limit 350) and the skew, latest late against earliest early with no
-credit for the common path, 75.4 ps (limit 80).
+credit for the common path, 76.4 ps (limit 80).
 
 Port timing
 -----------
