@@ -87,7 +87,7 @@ ci:
 signoff:
 	$(MAKE) route
 	$(MAKE) views
-	$(MAKE) check-floorplan scan xprop xprop-bad check-views check-views-bad bench-long bench-long-bad
+	$(MAKE) check-floorplan scan scan-routed xprop xprop-bad check-views check-views-bad bench-long bench-long-bad
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
 
