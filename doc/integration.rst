@@ -8,9 +8,9 @@ for each port. ``make views`` builds the views from the routed layout
 copies the LEF, Liberty and SDC views into ``views/``, where the
 sign-off command's rebuilt check compares them with the ones just built.
 The GDS, netlist, SPEF and clock report are built only, never committed.
-The figures in these notes are from the whole sign-off run r10 on the
-routed layout of commit 6274a7c and the project's own checks on the same
-layout.
+The figures in these notes are from the release run r11 (release 1.0,
+commit e27f2cd, the routed layout of commit 6274a7c rebuilt from a clean
+checkout) and the project's own checks on the same layout.
 
 Views
 -----
@@ -186,7 +186,7 @@ rails of every row carry the current, and the block has no other supply
 pin. It runs from one supply at 0.63 to 0.77 V over the corners.
 
 The specification gives no bump plan, so the feed is the block's
-requirement on the top. The static IR drop of run r10, 1.94% on
+requirement on the top. The static IR drop of the release run r11, 1.94% on
 VDD and 1.92% on VSS against the 3% per rail of the specification, holds
 only for a top that feeds the block from the DSP's bumps as follows:
 
@@ -234,7 +234,7 @@ sinks with an insertion delay, it takes the mean arrival at the
 registers, as the sign-off command measures it (midway between early and
 late):
 
-.. list-table:: Mean clock arrival at the registers (ps), run r10
+.. list-table:: Mean clock arrival at the registers (ps), release run r11
    :header-rows: 1
 
    * - Clock
@@ -268,7 +268,7 @@ The clock report gives the latencies at SS with the 5% OCV derate
 point of its trunk, the root buffer beside the clock mux, at 66.8 ps late
 and 54.0 ps early, and the four regional gates at 67.4 to 67.8 ps late.
 
-.. list-table:: Latency by clock and region at SS with OCV (ps), run r10
+.. list-table:: Latency by clock and region at SS with OCV (ps), release run r11
    :header-rows: 1
 
    * - Clock

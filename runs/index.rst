@@ -107,3 +107,12 @@ corner.
      - 0
      - 0
      - 10,003 (58.9%)
+   * - r11
+     - e27f2cd (release 1.0, layout 6274a7c)
+     - clean checkout to GDS, views, SIGNOFF PASS with --release, record renewed
+     - +24.7
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,003 (58.9%)
