@@ -34,6 +34,7 @@ include Makefile.dft
 include Makefile.checks
 include Makefile.views
 include tools/sim.mk
+include Makefile.eco
 
 cases:
 	python3 model/gen_cases.py

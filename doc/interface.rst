@@ -261,8 +261,8 @@ Writes honour apb_pstrb byte by byte. apb_pprot is ignored.
 An access completes with apb_pslverr high, and changes nothing, when:
 
 - the address is not in the table below;
-- it writes a read-only register (the ID, STATUS, TIMER, COUNTERS and
-  CACHE_RDATA registers);
+- it writes a read-only register (the ID, REVISION, STATUS, TIMER,
+  COUNTERS, COUNTERS_RC and CACHE_RDATA registers);
 - it writes REPLAY_DELAY with a value outside D_MIN to 250;
 - the core, or the APB crossing's core half, is in reset when the
   access starts or before it completes.
@@ -282,102 +282,133 @@ an access after the reset.
      - Bits
      - Reset
      - Description
+     - Release
    * - 0x000
      - ID
      - RO
      - [31:0]
      - 0x424D5258
      - block identifier
+     - 1.0
    * - 0x004
      - REPLAY_DELAY
      - RW
      - [7:0] D, [23:16] D_ACTIVE (RO)
      - D = 128
      - replay delay D in cycles, D_MIN to 250; D_ACTIVE is the delay in use
+     - 1.0
    * - 0x008
      - WAKE_LEAD
      - RW
      - [7:0]
      - 48
      - cycles between the wake and the slot start
+     - 1.0
    * - 0x00C
      - DET_CFG
      - RW
      - [3:0] THR_SHIFT, [6:4] FLOOR_MARGIN, [15:8] QUIET
      - 2, 2, 4
      - threshold shift, floor margin and quiet time in words (0: the burst ends only at the slot end)
+     - 1.0
    * - 0x010
      - FLOOR
      - RW
      - [23:0]
      - 0x000400
      - noise floor as the energy of 16 samples; a write sets it, a read gives the value in use
+     - 1.0
    * - 0x014
      - GAIN_TARGET
      - RW
      - [19:0]
      - 0x20000
      - target power of one corrected output word (sum of its 32 squared samples)
+     - 1.0
    * - 0x018
      - LOOP_CFG
      - RW
      - [2:0] SETTLE, [6:4] DEADBAND, [15:8] DEFAULT_GAIN
      - 2, 2, 0x68
      - steps before the onset code is fixed, deadband shift, gain code for an invalid cache entry
+     - 1.0
+   * - 0x01C
+     - REVISION
+     - RO
+     - [15:8] MAJOR, [7:0] MINOR
+     - 0x00000101
+     - release of the block, 1.1; at 1.0 this address is not in the table
+     - 1.1
    * - 0x020
      - STATUS
      - RO
      - [0] SLOT_ACTIVE, [1] NEXT_VALID, [2] BURST_IN_FLIGHT, [3] CACHE_CLEARING, [6:4] FIFO_LEVEL
      - 0
      - state of the schedule and data path
+     - 1.0
    * - 0x024
      - TIMER
      - RO
      - [15:0]
      - 0
      - slot timer, sampled when the core performs the read
+     - 1.0
    * - 0x028
      - COUNTERS
      - RO
      - [15:0] BURSTS, [23:16] LATE_DROPS, [31:24] MISSED
      - 0
      - bursts detected, descriptors dropped, slots that ended without an onset; each saturates
+     - 1.0
+   * - 0x02C
+     - COUNTERS_RC
+     - RO
+     - as COUNTERS
+     - 0
+     - the three counters, cleared by the read (section "Counters")
+     - 1.1
    * - 0x030
      - CACHE_ADDR
      - RW
      - [7:0]
      - 0
      - source ID of the cache entry for CACHE_CMD
+     - 1.0
    * - 0x034
      - CACHE_WDATA_LO
      - RW
      - [31:0]
      - 0
      - bits [31:0] of the entry to be written
+     - 1.0
    * - 0x038
      - CACHE_WDATA_HI
      - RW
      - [31:0]
      - 0
      - bits [63:32] of the entry to be written
+     - 1.0
    * - 0x03C
      - CACHE_CMD
      - WO, reads 0
      - [1:0]
      - 0
      - 1 reads the entry at CACHE_ADDR into CACHE_RDATA, 2 writes {CACHE_WDATA_HI, CACHE_WDATA_LO} to it, 0 and 3 do nothing
+     - 1.0
    * - 0x040
      - CACHE_RDATA_LO
      - RO
      - [31:0]
      - 0
      - bits [31:0] of the last entry read
+     - 1.0
    * - 0x044
      - CACHE_RDATA_HI
      - RO
      - [31:0]
      - 0
      - bits [63:32] of the last entry read
+     - 1.0
 
 D_MIN is 104 with four detector windows (``88 + Lmax / 8``, see the plan,
 section "Replay and output"). A new D is accepted at once and read back
@@ -395,6 +426,67 @@ cycle that is 8 cycles after the interval's last word.
 
 A CACHE_CMD access completes after the cache operation is done, so a
 CACHE_CMD read followed by reads of CACHE_RDATA gives the entry.
+
+The Release column gives the release in which a register first appears.
+A 1.0 block answers the addresses of the 1.1 registers with PSLVERR, as
+it answers any address outside its table, so software tells the two
+releases apart by one read of REVISION: PSLVERR at 1.0, 0x00000101 at
+1.1. Every other register behaves at 1.1 exactly as at 1.0.
+
+Counters
+--------
+
+COUNTERS and COUNTERS_RC give the same three fields. BURSTS counts
+onset decisions, LATE_DROPS counts dropped descriptors (section "Slot
+descriptors") and MISSED counts slots that ended without an onset. Each
+field counts at most one event in a core cycle, stops at its maximum
+(0xFFFF, 0xFF and 0xFF) and is cleared by a core reset. A read of either
+register returns the fields as they are at the start of the core cycle
+that performs the read, so an event in that cycle is not in the returned
+value. A COUNTERS read changes nothing.
+
+A COUNTERS_RC read (1.1) clears the three fields in the core cycle that
+performs it, and a field whose event falls in that same cycle is left at
+1. No event is therefore lost or counted twice. A saturated field
+returns its maximum and is cleared like any other. Below saturation,
+the values returned by every COUNTERS_RC read that completed without
+PSLVERR, plus a final COUNTERS read, add up for each field exactly to the
+events since the core reset, provided that no COUNTERS_RC read in
+between ended with PSLVERR or was abandoned.
+
+A COUNTERS_RC read is performed, and clears the fields, once its request
+has reached the core. A read that a reset then ends has cleared them
+although its values are not returned. The outcome with each reset
+asserted while a COUNTERS_RC read is in progress is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Fields afterwards
+     - How the read ends
+     - Counts lost
+   * - rst_core_n, alone or with the others
+     - 0 after the release, as after any core reset
+     - with PSLVERR, or abandoned while rst_apb_n holds apb_pready low
+     - every count since the last clear, by the core reset
+   * - rst_apb_n alone
+     - cleared in the performing cycle if the request reached the core
+       before the reset did, otherwise unchanged; events after that
+       cycle are counted
+     - with PSLVERR, or abandoned while rst_apb_n holds apb_pready low,
+       whether or not the read was performed
+     - if it was performed, the counts up to the performing cycle
+   * - rst_sched_n alone
+     - cleared by the read as without a reset; LATE_DROPS counts no
+       drop for the descriptors that the reset removes from the FIFO
+     - normally, with the values it cleared
+     - none
+
+A read that completes without PSLVERR has always returned what it
+cleared. Software that sees PSLVERR or no completion on a COUNTERS_RC
+read after a reset of the APB crossing takes that interval's counts as
+unknown and reads COUNTERS_RC again to start the next interval.
 
 Cache entry
 -----------
