@@ -26,3 +26,22 @@ eq: build/synth/bmrx.v
 	$(EQCHECK) build/synth/bmrx.v build/synth/stages $(NUM_WINDOWS) > build/eq/run.log 2>&1 \
 		|| { tail -20 build/eq/run.log; exit 1; }
 	grep -h Verdict build/eq/run.log
+
+# ECO 1: the patched sources synthesized with the same script and settings, and proved equal to them
+ECO1_SYNTH_DIR := build/eco1/synth
+ECO1_RTL_FILES = $(sort $(wildcard build/eco1/src/rtl/*.sv))
+
+$(ECO1_SYNTH_DIR)/bmrx.v: $(call stamp,eco1_synth,$(SYNTH_SCRIPT) constraints/bmrx_func.sdc $(RTL_FILES) eco/rtl.patch,$(NUM_WINDOWS)) build/eco1/src/design.json
+	mkdir -p $(ECO1_SYNTH_DIR)
+	rm -rf $(ECO1_SYNTH_DIR)/bmrx.v $(ECO1_SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(ECO1_SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(NUM_WINDOWS) $(ECO1_SYNTH_DIR) $(ECO1_SYNTH_DIR)/stages \
+		$(ECO1_RTL_FILES) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log
+
+.PHONY: eco1-synth eco1-eq
+eco1-synth: $(ECO1_SYNTH_DIR)/bmrx.v
+eco1-eq: $(ECO1_SYNTH_DIR)/bmrx.v
+	mkdir -p build/eco1/eq
+	EQ_WORK=build/eco1/eq $(EQCHECK) $(ECO1_SYNTH_DIR)/bmrx.v $(ECO1_SYNTH_DIR)/stages $(NUM_WINDOWS) $(ECO1_RTL_FILES) \
+		> build/eco1/eq/run.log 2>&1 || { tail -20 build/eco1/eq/run.log; exit 1; }
+	grep -h Verdict build/eco1/eq/run.log

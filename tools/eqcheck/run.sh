@@ -8,7 +8,7 @@ shift 3
 if [ $# -eq 0 ]; then set -- rtl/*.sv; fi
 
 # eqcheck refuses paths through links and inputs in its own folder
-work=$(realpath -m build/eq)
+work=$(realpath -m "${EQ_WORK:-build/eq}")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
