@@ -115,7 +115,7 @@ input_ns = [0.0, 0.32]
 
 # the ECO starts from the routed 1.0 database and keeps its pins, outline, clock tree and placement
 [frozen]
-start = "build/pnr/7_eco.odb"
+start = "build/pnr/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 adds logic cells to the released layout and moves none of its cells"
 
