@@ -8,20 +8,24 @@ SIM_CELLS := $(addprefix -v $(SIM_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
 SIM_CMD = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(SIM_CELLS)
 BENCH_PERIOD := +period_ns=0.8889
 XPROP_TB := tests/xprop/bmrx_xprop_tb.sv
+# the file list and RTL folder of the runs; a patched copy of the sources gives its own
+TB_FILELIST ?= tb/bmrx_tb.f
+DESIGN_JSON ?= design.json
+RTL_DIR ?= rtl
 
 .PHONY: bench-four-state xprop xprop-bad
 
 # every run of design.json; a run passes on exit 0, no error line and BENCH PASS last
 bench-four-state:
 	mkdir -p $(SIM_OUT)/bench
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
 		> $(SIM_OUT)/bench/runs.txt
 	failed=0; \
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		log=$(SIM_OUT)/bench/$$name.log; \
 		start=$$(date +%s.%N); \
-		rc=0; $(SIM_CMD) -f tb/bmrx_tb.f --top bmrx_tb $$args $(BENCH_PERIOD) > $$log 2>&1 || rc=$$?; \
+		rc=0; $(SIM_CMD) -f $(TB_FILELIST) --top bmrx_tb $$args $(BENCH_PERIOD) > $$log 2>&1 || rc=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$rc -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q -e '^ERROR' -e 'BENCH FAIL' $$log; then \
 			printf '%-34s PASS %6.1f s\n' "$$name" $$seconds; \
@@ -35,7 +39,7 @@ bench-four-state:
 # four-state reset check
 xprop:
 	mkdir -p $(SIM_OUT)
-	$(SIM_CMD) -f tb/bmrx_tb.f $(XPROP_TB) --top bmrx_xprop_tb > $(SIM_OUT)/xprop.log 2>&1 \
+	$(SIM_CMD) -f $(TB_FILELIST) $(XPROP_TB) --top bmrx_xprop_tb > $(SIM_OUT)/xprop.log 2>&1 \
 		|| { grep -m 20 -e '^ERROR' -e BENCH $(SIM_OUT)/xprop.log || tail -20 $(SIM_OUT)/xprop.log; exit 1; }
 	! grep -q '^ERROR' $(SIM_OUT)/xprop.log
 	test "$$(tail -1 $(SIM_OUT)/xprop.log)" = "BENCH PASS"
@@ -46,14 +50,14 @@ xprop:
 # with the check's own message
 xprop-bad:
 	mkdir -p $(SIM_OUT)/xprop_bad
-	$(SIM_CMD) -f tb/bmrx_tb.f $(XPROP_TB) --top bmrx_xprop_tb +reset_ns=0.3 \
+	$(SIM_CMD) -f $(TB_FILELIST) $(XPROP_TB) --top bmrx_xprop_tb +reset_ns=0.3 \
 		> $(SIM_OUT)/xprop_bad/short_reset.log 2>&1 || true
 	grep -q '^BENCH FAIL' $(SIM_OUT)/xprop_bad/short_reset.log
 	grep -q '^ERROR at .* is unknown' $(SIM_OUT)/xprop_bad/short_reset.log
 	! grep -q '^BENCH PASS' $(SIM_OUT)/xprop_bad/short_reset.log
-	sed 's/enable | force_on;/enable;/' rtl/bmrx_clock_gate.sv > $(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv
-	! cmp -s rtl/bmrx_clock_gate.sv $(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv
-	sed 's#^rtl/bmrx_clock_gate.sv#$(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv#' tb/bmrx_tb.f > $(SIM_OUT)/xprop_bad/files.f
+	sed 's/enable | force_on;/enable;/' $(RTL_DIR)/bmrx_clock_gate.sv > $(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv
+	! cmp -s $(RTL_DIR)/bmrx_clock_gate.sv $(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv
+	sed 's#^$(RTL_DIR)/bmrx_clock_gate.sv#$(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv#' $(TB_FILELIST) > $(SIM_OUT)/xprop_bad/files.f
 	grep -q '^$(SIM_OUT)/xprop_bad/bmrx_clock_gate.sv' $(SIM_OUT)/xprop_bad/files.f
 	$(SIM_CMD) -f $(SIM_OUT)/xprop_bad/files.f $(XPROP_TB) --top bmrx_xprop_tb \
 		> $(SIM_OUT)/xprop_bad/gate_open.log 2>&1 || true
@@ -73,7 +77,7 @@ BURSTS_MESSAGE := COUNTERS.BURSTS read 0, expected 32768
 bench-long:
 	mkdir -p $(SIM_OUT)/long
 	start=$$(date +%s); rc=0; \
-	  $(SIM_CMD) -f tb/bmrx_tb.f --top bmrx_tb $(LONG_ARGS) > $(SIM_OUT)/long/run.log 2>&1 || rc=$$?; \
+	  $(SIM_CMD) -f $(TB_FILELIST) --top bmrx_tb $(LONG_ARGS) > $(SIM_OUT)/long/run.log 2>&1 || rc=$$?; \
 	  echo "bench-long: exit $$rc, $$(( $$(date +%s) - start )) s"; test $$rc -eq 0
 	! grep -m 5 -e '^ERROR' -e 'BENCH FAIL' $(SIM_OUT)/long/run.log
 	grep -h '^FIGURE' $(SIM_OUT)/long/run.log
@@ -84,12 +88,12 @@ bench-long:
 # RTL; passes only when the run fails on the count read just after bit 15 sets
 bench-long-bad:
 	mkdir -p $(SIM_OUT)/long_bad
-	sed "s/$(BURSTS_LINE)/$(BURSTS_MUTANT)/" rtl/bmrx_regs.sv > $(SIM_OUT)/long_bad/bmrx_regs.sv
-	test "$$(diff rtl/bmrx_regs.sv $(SIM_OUT)/long_bad/bmrx_regs.sv | grep -c '^>')" = 1
+	sed "s/$(BURSTS_LINE)/$(BURSTS_MUTANT)/" $(RTL_DIR)/bmrx_regs.sv > $(SIM_OUT)/long_bad/bmrx_regs.sv
+	test "$$(diff $(RTL_DIR)/bmrx_regs.sv $(SIM_OUT)/long_bad/bmrx_regs.sv | grep -c '^>')" = 1
 	grep -qF "$(BURSTS_MUTANT)" $(SIM_OUT)/long_bad/bmrx_regs.sv
-	sed 's#^rtl/bmrx_regs.sv#$(SIM_OUT)/long_bad/bmrx_regs.sv#' tb/bmrx_tb.f > $(SIM_OUT)/long_bad/files.f
+	sed 's#^$(RTL_DIR)/bmrx_regs.sv#$(SIM_OUT)/long_bad/bmrx_regs.sv#' $(TB_FILELIST) > $(SIM_OUT)/long_bad/files.f
 	grep -q '^$(SIM_OUT)/long_bad/bmrx_regs.sv' $(SIM_OUT)/long_bad/files.f
-	! grep -q '^rtl/bmrx_regs.sv' $(SIM_OUT)/long_bad/files.f
+	! grep -q '^$(RTL_DIR)/bmrx_regs.sv' $(SIM_OUT)/long_bad/files.f
 	$(SIM_CMD) -f $(SIM_OUT)/long_bad/files.f --top bmrx_tb $(LONG_ARGS) > $(SIM_OUT)/long_bad/run.log 2>&1 || true
 	grep -F "$(BURSTS_MESSAGE)" $(SIM_OUT)/long_bad/run.log \
 	  || { echo "bench-long-bad: the mutant run did not fail on BURSTS"; tail -5 $(SIM_OUT)/long_bad/run.log; exit 1; }

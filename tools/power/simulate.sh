@@ -8,6 +8,8 @@ name=$3
 from_ns=$4
 to_ns=$5
 root=$(pwd)
+# the bench's folder, the released one unless POWER_TB_DIR names a patched copy
+tb_dir=$(realpath -m "${POWER_TB_DIR:-$root/tb}")
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$workdir"
 
@@ -25,8 +27,8 @@ $cells/empty.v
 $root/tb/models/fakeregfile_128x64.sv
 $root/tb/models/fakeram_256x64.sv
 $sim_netlist
-$root/tb/bmrx_tb_ref.sv
-$root/tb/bmrx_tb.sv
+$tb_dir/bmrx_tb_ref.sv
+$tb_dir/bmrx_tb.sv
 $root/tools/power/power_tb.sv
 LIST
 
