@@ -552,3 +552,72 @@ VSS pads overhang the die by 4.5 and 3.7 um. A top that places copies
 that way must give each copy's own feed points to the analysis. Feeding
 the grid at every M9 strap instead, as an abutted top-level grid would,
 reads 0.60% (whole sign-off run r04) and shows little.
+
+ECO 1 and release 1.1
+---------------------
+
+Release 1.1 adds two read-only registers to the clk_core register file,
+REVISION and COUNTERS_RC (Kerrera-BMRX interface specification, sections
+"Registers" and "Counters"). Statistics software can then read each
+port's three counters once per interval and clear them without a core
+reset, and it can tell 1.1 from 1.0 by one read of REVISION. No flop,
+port or pin is added: the change is the address decode, the read view of
+words 0x007 and 0x00B and the next state of the 32 counter flops. The
+top sees no change at the pins, in the LEF abstract or in the outline.
+Software sees two new addresses, which a 1.0 block answers with PSLVERR.
+
+The 1.0 RTL, testbench, constraints and layout scripts stay as released,
+so make still rebuilds the 1.0 routed database byte for byte. The change
+is made as an all-layer ECO on that database, because no spare cells
+exist:
+
+- eco/ holds the RTL, reference model and testbench changes as patches,
+  which make applies to a copy of the sources under build/eco1/src.
+- The patched RTL is synthesized with the 1.0 script and settings. That
+  netlist is the reference against which sign-off proves the ECO
+  database equal, and it is not placed.
+- The ECO script reads the 1.0 routed database with its sign-off
+  parasitics, removes the fillers, locks every start cell and adds the
+  logic difference, finding each object from the RTL's register names.
+- Each new cell is placed at the register whose D pin it feeds, or else
+  at the centre of the pins it joins, and legalized with every start
+  cell locked. The nets whose pins changed lose their wires and are
+  routed again with the new nets, and fill is laid again.
+
+.. list-table:: Cells of the ECO
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - Decode of words 0x007 and 0x00B, qualified by a read, and the clear
+     - 11
+   * - Events in the clearing cycle (burst, late drop, write-back)
+     - 3
+   * - Zero test of the write-back entry
+     - 21
+   * - Clear term before each counter D pin, with a buffer for each counter
+     - 38
+   * - Read term before each access_rdata D pin, with REVISION on bits 0 and 8
+     - 69
+   * - Known term of access_error
+     - 2
+   * - Total
+     - 144
+
+A clearing read sets bits 1 and up of each counter to 0 and bit 0 to the
+event of that cycle, ahead of the 1.0 next state, which still carries the
+increment, saturation and reset. The read term of each access_rdata bit
+is ORed after the 1.0 read view, which returns 0 at both new words, so
+the view itself is untouched. The 1.0 netlist computes the miss
+increment as one gate of the saturation test and the write-back's zero
+test, so no net carries the miss event alone, and the zero test of the
+64 entry bits is built again (21 cells). Copying the fan-in cones of the
+changed registers instead would bring in the read view of about 290
+register bits, the address decode, the three incrementers, the zero test
+and the hold multiplexers, 350 to 450 cells under new names (design
+review, row E-1).
+
+The ECO keeps its own targets: at most 250 cells added, no start cell
+moved, setup at SS at least +20 ps and hold at FF at least +9 ps in both
+modes. The 1.0 integration notes gave the top +9.7 ps of hold inside the
+block, so the 1.1 notes give it the 1.1 figure (design review, row E-4).
