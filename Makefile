@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
   if [ ! -f $$f ] || [ "$$(cat $$f)" != "$$h" ]; then echo $$h > $$f; fi; \
   echo $$f)
 
-.PHONY: all cases model-test bench-signoff signoff release clean
+.PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-eco1 release clean
 
 all: place
 
@@ -45,6 +45,10 @@ model-test:
 # the function checks that CI runs: lock, design, bench, mutants and coverage
 bench-signoff:
 	signoff run signoff/bmrx.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci
+
+# the patched 1.1 bench on the patched RTL: the 1.0 runs and the runs of the clearing read
+bench-signoff-eco1: eco1-src
+	signoff run signoff/bmrx_eco1.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_eco1
 
 clean:
 	rm -rf $(BUILD)/*
@@ -74,12 +78,13 @@ early: $(PNR_DIR)/3_place.odb
 
 ci:
 	$(MAKE) bench-signoff
+	$(MAKE) bench-signoff-eco1
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) check-placed-bad
 	$(MAKE) scan
-	$(MAKE) bench-long bench-long-bad
+	$(MAKE) bench-long bench-long-bad eco1-bench-long
 	$(MAKE) eq-placed
 	$(MAKE) early
 
@@ -91,6 +96,15 @@ signoff:
 	$(MAKE) check-floorplan scan scan-routed xprop xprop-bad check-views check-views-bad bench-long bench-long-bad
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
+	$(MAKE) signoff-eco1
+
+# release 1.1: ECO 1 on the routed 1.0 database, its views and own checks, and its own sign-off
+signoff-eco1:
+	$(MAKE) eco1 eco1-eq
+	$(MAKE) eco1-views
+	$(MAKE) eco1-floorplan eco1-scan eco1-sim
+	signoff run signoff/bmrx_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx_eco1
+	$(MAKE) eco1-checks eco1-checks-bad
 
 # the release run: the same from a clean checkout with the release bars, whose record check compares
 # with the committed runs/signoff.csv; the record is then renewed from the same build in a run of its
@@ -100,3 +114,4 @@ record_checks := bench,size,placement,routing,power,slack,constrained,exceptions
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	signoff run signoff/bmrx.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record
+	signoff run signoff/bmrx_eco1.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_eco1

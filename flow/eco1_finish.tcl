@@ -24,7 +24,24 @@ puts "eco1: [llength $locked] start cells unlocked"
 filler_placement $finish_fill_cells
 global_connect
 check_placement
-puts "eco1: [detailed_route -check_only -output_drc $results_dir/eco1_drc.rpt] routing violations"
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $finish_fill_cells [[$inst getMaster] getName]] >= 0} {
+    incr fillers
+  }
+}
+puts "eco1: $fillers filler cells placed, [llength [$block getInsts]] cells in all"
+
+# the router's check writes one marker per violation to its report
+detailed_route -check_only -output_drc $results_dir/eco1_drc.rpt
+set report [open $results_dir/eco1_drc.rpt]
+set text [read $report]
+close $report
+set markers [regexp -all -line {^\s*violation type:} $text]
+if {$markers == 0 && [string trim $text] != ""} {
+  error "eco1: the router's report $results_dir/eco1_drc.rpt holds lines that are not markers"
+}
+puts "eco1: $markers routing violations in the router's check"
 puts "eco1: [check_wiring] wiring faults"
 
 set added 0
