@@ -17,3 +17,21 @@ bmrx,setup_slack_ns,0.024706
 bmrx,synth_cells,39328
 bmrx,timed_endpoints,52882
 bmrx,wire_length_um,364143
+bmrx_eco1,bench_idle_end_ns,1145.9
+bmrx_eco1,bench_idle_start_ns,441.1
+bmrx_eco1,bench_load_end_ns,3128.1
+bmrx_eco1,bench_load_start_ns,1312.1
+bmrx_eco1,bench_samples_per_cycle,8
+bmrx_eco1,cell_area_um2,7066.44
+bmrx_eco1,core_area_um2,17154.5
+bmrx_eco1,die_area_um2,18335.8
+bmrx_eco1,excepted_endpoints,722
+bmrx_eco1,exceptions,13
+bmrx_eco1,hold_slack_ns,0.009659
+bmrx_eco1,max_delays_ns,0.8889
+bmrx_eco1,period_ns,0.8889
+bmrx_eco1,power_mw,82.4523
+bmrx_eco1,setup_slack_ns,0.024706
+bmrx_eco1,synth_cells,39850
+bmrx_eco1,timed_endpoints,52882
+bmrx_eco1,wire_length_um,365718
