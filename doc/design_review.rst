@@ -208,3 +208,74 @@ Changes after the first layout
        of every reset; a reset input now reaches only its synchronizers'
        first stages.
      - signoff crossings in func and shift
+
+ECO 1 (release 1.1)
+-------------------
+
+The plan of ECO 1 (plan, section "ECO 1 and release 1.1") was reviewed in
+the same way before the ECO script was written. Figures are from the
+ECO's sign-off run r12 (configuration bmrx_eco1) unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - An ECO that copies the fan-in cones of the changed registers (32
+       counter bits, 32 access_rdata bits and access_error) brings in the
+       read view of about 290 register bits, the address decode, three
+       incrementers, the 64-bit zero test and the 32 hold multiplexers:
+       350 to 450 cells under new names, past the goal of 250 before any
+       repair buffer.
+     - serious
+     - The ECO keeps the 1.0 cones and adds only the difference, found by
+       query from the RTL's register names: decode, clear terms, read
+       terms and the known term of access_error (and the zero test of the
+       write-back entry, which no 1.0 net carries alone). The
+       resynthesized patched RTL stays the netlist that equivalence
+       proves the ECO database against.
+     - Sign-off run r12: goals cells_added 144 (at most 250), removed 0,
+       resized 0; frozen 6 of 6; equiv passes against the patched RTL's
+       netlist; make eco1-eq EQUIVALENT
+   * - E-2
+     - A COUNTERS_RC read reaches the core and clears BURSTS; rst_apb_n
+       then falls, the core half of the crossing answers with an error
+       and the read completes with PSLVERR, or is abandoned while the
+       reset holds apb_pready low. The read changed state although it did
+       not complete, against "completes with PSLVERR and changes
+       nothing".
+     - minor
+     - The interface specification (section "Counters") states that a
+       clearing read that rst_apb_n ends, with PSLVERR or abandoned, may
+       already have cleared the fields, that a read that completes without
+       PSLVERR always returned what it cleared, and what software does
+       after such an ending.
+     - ``+test=counters_rc_resets +seed=7``: under rst_apb_n 5 reads ended
+       with PSLVERR and 4 were abandoned; 5 had cleared the fields and 5
+       had not, and the run fails unless both endings and both outcomes
+       occur
+   * - E-3
+     - The 1.0 finish stage fills every free site, so with every start
+       cell locked no legal site is left for the new cells.
+     - minor
+     - The ECO script removes the fillers before placement and lays fill
+       again after routing. Fillers are physical cells and need no
+       except entry in the frozen table.
+     - ECO record r12: 238,981 fillers removed, 144 cells placed with no
+       start cell moved (frozen placement passes), fill laid again,
+       0 router markers, DRC 0 judged markers
+   * - E-4
+     - The plan's hold goal of +8 ps at FF is below the +9.7 ps that the
+       1.0 integration notes give the top as the block's hold margin.
+     - minor
+     - The hold goal is +9 ps at FF in both modes, and the integration
+       notes give the top the 1.1 figure.
+     - Sign-off run r12: hold at FF +9.659 ps in func and in shift (goal
+       +9 ps), the same path as at 1.0; integration notes, section
+       "Release 1.1"

@@ -12,6 +12,46 @@ The figures in these notes are from the release run r11 (release 1.0,
 commit e27f2cd, the routed layout of commit 6274a7c rebuilt from a clean
 checkout) and the project's own checks on the same layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1 (plan, section "ECO 1 and release
+1.1"): two read-only registers in the register file, REVISION at 0x01C
+(reads 0x00000101) and COUNTERS_RC at 0x02C (the three counters, cleared
+by the read), as the interface specification states in its register
+table (column Release) and in its section "Counters". A 1.0 block
+answers both addresses with PSLVERR, so software tells the releases apart
+by one read of REVISION. Every other register behaves as at 1.0.
+
+For the top nothing changes at the pins, in the LEF abstract or in the
+outline: the sign-off of 1.1 holds ports, pins, pin order, outline,
+clock tree and placement equal to the routed 1.0 database (frozen, 0
+changes), the 1.1 LEF equals the 1.0 LEF but for its note line, and no
+flop is added, so the scan chains keep their lengths, order and
+polarity. Supply feed, orientations, resets and scan are as described
+below. The mean clock arrivals move by at most 0.05 ps (run r12 against
+r11), so the latencies below stand for 1.1.
+
+The views of 1.1 are built from the ECO database by ``make eco1-views``
+into ``build/eco1/views``, with the same files and corners as the table
+below (GDS, scan-inserted netlist, SPEF, SDC func and shift, LEF, Liberty
+func SS/TT/FF and shift SS/FF, clock report). ``make
+eco1-views-commit`` copies the LEF, Liberty and SDC views into
+``views/1.1``, which the sign-off configuration of 1.1 (bmrx_eco1)
+compares with the ones it rebuilds; ``views/`` keeps the 1.0 views,
+which the 1.0 configuration compares. The Liberty models of 1.1 have the
+same pins and timing groups as 1.0's, with arc values moved by the
+rerouted nets. In the 1.1 SDC the pclk budget's reference register is
+``u_apb/held_wdata[29]`` instead of ``u_apb/held_wdata[25]``: the pclk
+sinks lie within 0.5 ps of their mean, and the choice of the nearest
+moved with the new loads.
+
+The block's own hold margin at FF is +9.659 ps (+9.7 ps) in both modes
+at 1.1, the same path as at 1.0 (the detector history's scan hop),
+from the sign-off run r12 of the ECO layout and the release run of 1.1
+(run record r13); it is the figure that covers faster wires at the top
+(see below). Setup at SS is +24.7 ps in func, as at 1.0.
+
 Views
 -----
 

@@ -333,6 +333,117 @@ runs together take about 2 s of simulation in either simulator (the
 two-state build takes about 3 minutes), and ``make bench-four-state`` repeats
 them in the four-state simulator.
 
+Runs of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds REVISION and COUNTERS_RC (interface specification,
+section "Counters"). The released ``rtl/``, ``tb/`` and ``model/`` stay
+as they are; the change to each is a patch in ``eco/`` (``rtl.patch``,
+``model.patch``, ``tb.patch`` and ``design.patch``, which adds the two
+runs to the design file), and ``make eco1-src`` applies them to a copy
+under ``build/eco1/src``. The sign-off configuration ``bmrx_eco1`` runs
+the patched bench on the patched RTL: the ten runs of 1.0, with the
+changes below, and two new runs, twelve in all (the limit is 12).
+``make bench-signoff-eco1`` runs its design and bench checks and CI calls
+it beside the 1.0 bench.
+
+The model reads REVISION as 0x00000101, answers COUNTERS_RC like
+COUNTERS and then clears the three fields, and counts an event of the
+performing cycle after the clear. Its self-test gains a case with
+REVISION, writes to both new addresses and a clearing read between two
+COUNTERS reads, and a case with a clearing read one cycle before, in and
+after the cycle of a BURSTS event.
+
+Changes to the 1.0 runs in the patched bench: ``+test=regs`` expects
+REVISION among the reset values and the read-only registers, writes to
+0x01C and 0x02C must end with PSLVERR, and the unmapped addresses that it
+reads no longer include them. The long run ``+test=burst_count`` ends
+with a COUNTERS_RC read of the saturated count, which must return
+0x0000FFFF, then COUNTERS must read 0 and, after one more burst, 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+   * - ``+test=counters_rc +seed=6``
+     - REVISION at its address and with a byte offset; COUNTERS_RC 0 after
+       the reset; writes to REVISION and COUNTERS_RC with random data and
+       strobes end with PSLVERR and change no register; two COUNTERS reads
+       return the same count and a COUNTERS_RC read then returns it and
+       leaves 0. For each field, the cycle of its event is found by
+       bisection with COUNTERS reads between -16 and +16 cycles of an
+       anchor that the bench controls (the decision word of a burst, the
+       wake of a slot that holds an empty descriptor back, the end of a
+       slot without an onset), then a COUNTERS_RC read is performed at
+       each offset from -3 to +3 core cycles around that event: the read
+       must return the event only when performed after its cycle, and a
+       COUNTERS read after the slot must find the field at 1 when the
+       read did not return it, else 0. Saturated LATE_DROPS (256 drops)
+       and MISSED (256 slots) are read by COUNTERS_RC alone and with an
+       event one cycle before, in and after the read; they return 0xFF
+       and clear. Last, 240 to 280 slots back to back with bursts, slots
+       without an onset and late or empty descriptors, while a reader
+       makes COUNTERS_RC reads (three in four) and COUNTERS reads at
+       random intervals of 0 to 24 pclk cycles; for each field the sum of
+       the values the clearing reads returned plus a final COUNTERS read
+       must equal the events that the reference counted, exactly, and a
+       COUNTERS read must never fall without a clearing read between.
+   * - ``+test=counters_rc_resets +seed=7``
+     - A COUNTERS_RC read during each reset: rst_core_n six times,
+       rst_sched_n four, rst_apb_n ten and all three four times, asserted
+       at points spread from one pclk cycle before the read to the end of
+       its access phase, at the minimum length plus up to 40 ns; two of
+       the rst_apb_n reads start their setup phase in the last pclk cycle
+       of that reset. A read that completes without PSLVERR must return
+       the fields it cleared. After rst_core_n the fields read 0 and count
+       only later events. With rst_sched_n the read completes and clears,
+       and LATE_DROPS counts none of the queued empty descriptors that
+       the reset removes. With rst_apb_n the later COUNTERS read must find
+       either the cleared fields plus the later events or, only for a
+       read that ended with PSLVERR or was abandoned, the kept fields plus
+       the later events. The run fails unless among its reads under
+       rst_apb_n some ended with PSLVERR, some were abandoned, some had
+       cleared and some had not, and unless some read under rst_core_n
+       ended with PSLVERR.
+
+A read is performed in the core some cycles after the bench starts it,
+and that delay depends on the clock phases. The new runs place their
+reads to the core cycle: four pclk cycles (40 ns) are 0.5 ps less than
+45 clk_core cycles, so a read started 4k pclk cycles after a TIMER read
+is performed 45k core cycles after that TIMER read, or one cycle earlier
+where the drift crosses a clk_core edge. A second TIMER read 4k pclk
+cycles after the read tells which; a trial whose read may have been one
+cycle early is repeated (up to four times). The run prints the cycle it
+found for each event and the endings of the reads under each reset.
+Run at the seeds above (build/signoff/eco1_bench at commit d09c56f, and
+the sign-off run r12):
+
+- events 8 (MISSED), 11 (BURSTS) and 2 (LATE_DROPS) cycles after their
+  anchors; 48 timed reads, 2 of them repeated; the sustained stretch of
+  270 slots had 66 clearing and 19 COUNTERS reads, 191 bursts, 190 drops
+  and 79 slots without an onset;
+- clearing reads with rst_core_n: 1 completed, 5 PSLVERR; with
+  rst_sched_n: 4 completed; with rst_apb_n: 1 completed, 5 PSLVERR,
+  4 abandoned, 5 had cleared and 5 had not (both reads that started in
+  the last cycle of the reset ended with PSLVERR); with all three:
+  2 PSLVERR, 2 abandoned.
+
+The long run on the patched sources (``make eco1-sim``, with the
+four-state reset check and both bad inputs of each) passes, and fails
+on the BURSTS[15] mutant with the same message as at 1.0.
+
+The sign-off command's mutants and coverage checks on the patched RTL
+and bench (build/signoff/eco1_mut at commit d09c56f, and the sign-off run
+r12) meet the same bars as at 1.0: lines 99.6% (781 of 784), branches
+98.4% (299 of 304), the same uncovered lines as at 1.0 (two in the gain
+loop, one in the scheduler); mutants 30 of 30 caught among all, 19 of 20
+among the control draw. One of the drawn mutants sits in the new clearing
+term (``access_valid && !access_write`` stuck at 0 in the COUNTERS_RC
+decode) and is caught by ``+test=counters_rc_resets``. The survivor is
+again the BURSTS[15] mutant of the control draw, which only the long run
+reaches, as at 1.0.
+
 Reset check
 ~~~~~~~~~~~
 
