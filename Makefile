@@ -76,9 +76,9 @@ eq-placed: check-placed
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/bmrx.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
+# the 1.0 and 1.1 benches run side by side, each sign-off run with THREADS threads
 ci:
-	$(MAKE) bench-signoff
-	$(MAKE) bench-signoff-eco1
+	$(MAKE) -j2 bench-signoff bench-signoff-eco1
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
