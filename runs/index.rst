@@ -116,3 +116,21 @@ corner.
      - 0
      - 0
      - 10,003 (58.9%)
+   * - r12
+     - 10b835c and d09c56f (ECO 1 layout)
+     - ECO 1 on the routed 1.0 database, bmrx_eco1 SIGNOFF PASS, record written
+     - +24.7
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,016 (58.9%)
+   * - r13
+     - 6298c59 (release 1.1; layouts 6274a7c and ECO 1)
+     - clean checkout to both layouts and views, SIGNOFF PASS with --release for bmrx and bmrx_eco1, records renewed
+     - +24.7
+     - 0
+     - +9.7 func and shift
+     - 0
+     - 0
+     - 10,003 and 10,016 (58.9%)

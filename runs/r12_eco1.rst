@@ -126,7 +126,7 @@ sign-off command.
      - 76.2 ps
    * - Pin to regional gate, spread
      - 67.4 to 67.8 ps, 13.4 ps
-     - 67.4 to 67.8 ps, 13.3 ps
+     - 67.4 to 67.8 ps, 13.4 ps
    * - Gate enable slack
      - +175.1 ps (u_cg_gain)
      - +175.1 ps (u_cg_gain)
@@ -213,8 +213,9 @@ been rerun after r12 (to count the fill it lays; the DEF's content did
 not change) and the check takes a SPEF older than the database as stale.
 It reported 361.9 ps of insertion and failed. The figures above come from
 the same layout with the sign-off parasitics extracted again
-(``signoff run --only parasitics``, content equal to r12's). The release
-run builds in order and does not meet this.
+(``signoff run --only parasitics``). That extraction gave a gate spread
+of 13.3 ps; the release run r13, which builds in order and reads its own
+sign-off SPEF, gave 13.4 ps, and every other clock figure above equal.
 
 What stays open
 ---------------
