@@ -120,3 +120,5 @@ CI
 ``.ci/run`` on a fresh clone of commit 6298c59 with an empty HOME,
 pinned to four cores while the release run used the other eleven,
 passed in 1,099 s (``make ci``, with the patched bench after the 1.0 one).
+With the two benches side by side (commit 5cdef39), ``.ci/run`` on a
+fresh clone pinned to eight cores passed in 782 s.
