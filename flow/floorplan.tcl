@@ -151,7 +151,7 @@ set best_worst 1e9
 for {set width [expr {$core_width / 5}]} {$width < $core_width / 2} {set width [expr {$width + $fp_grid}]} {
   set columns [column_positions $width]
   set block_urx [expr {[lindex $columns 3] + $regfile_width}]
-  set cache_urx [expr {[snap [expr {$block_urx + 2 * $fp_macro_halo}]] + $cache_width}]
+  set cache_urx [expr {[snap [expr {$block_urx + $fp_cache_gap}]] + $cache_width}]
   set gain_llx [expr {$block_urx + $fp_macro_halo}]
   set gain_area [expr {($output_llx - $gain_llx) * ($cache_bottom - $core_lly) + max(0.0, $output_llx - $cache_urx - $fp_macro_halo) * ($core_ury - $cache_bottom)}]
   if {$output_llx - $cache_urx < 0 || $gain_area <= 0} {
@@ -191,7 +191,7 @@ foreach entry $regfiles {
 
 # cache macro on the north edge, pins facing the control band
 set cache [lindex $cache 0]
-set cache_llx [snap [expr {$block_urx + 2 * $fp_macro_halo}]]
+set cache_llx [snap [expr {$block_urx + $fp_cache_gap}]]
 $cache setOrient $fp_cache_orient
 $cache setLocation [expr {round($cache_llx * $dbu)}] [expr {round($cache_lly * $dbu)}]
 $cache setPlacementStatus FIRM
@@ -233,6 +233,12 @@ set region_boxes [dict create \
             [list $gain_llx $core_lly $output_llx $cache_bottom] \
             [list [expr {$cache_urx + $fp_macro_halo}] $cache_bottom $output_llx $core_ury]] \
   output  [list [list $output_llx $core_lly $core_urx $core_ury]]]
+
+# a routing gap wider than the two keep-outs, between the last replay column and the cache's pin
+# edge, opens the control band down to the cache's foot
+if {$fp_cache_gap > 2 * $fp_macro_halo && $cache_bottom < $control_lly} {
+  dict lappend region_boxes control [list [expr {$block_urx + $fp_macro_halo}] $cache_bottom $control_urx $control_lly]
+}
 
 proc box_area {box} {
   lassign $box x1 y1 x2 y2

@@ -50,6 +50,8 @@ set fp_regfile_master fakeregfile_128x64
 set fp_cache_master fakeram_256x64
 set fp_regfile_orients {MY R0 MY R0}
 set fp_cache_orient R0
+# from the last replay column's east edge to the cache's pin edge: the two keep-outs
+set fp_cache_gap 1.0
 set fp_min_row_width 14.0
 set fp_output_min_width 4.32
 set fp_tap_master TAPCELL_ASAP7_75t_R
@@ -157,3 +159,9 @@ set route_pin_edge_keepout 0.06
 set finish_fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_hold_margin 0
+
+# a second layout names its own settings in LAYOUT_SETTINGS; they are read last and override the ones
+# above (release 2.0's compact outline: flow/compact_settings.tcl)
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

@@ -289,6 +289,12 @@ def main():
             failures.append("%s is not on the north core edge" % cache)
         if regfiles and box[0] < max(x for x, _, _ in regfiles) + sizes[regfile_master][0]:
             failures.append("%s is not east of the replay macro block" % cache)
+        elif regfiles:
+            gap = box[0] - (max(x for x, _, _ in regfiles) + sizes[regfile_master][0])
+            planned_gap = float(settings["fp_cache_gap"])
+            notes.append("routing gap at the cache's pin edge %.2f um" % gap)
+            if gap < planned_gap - 1e-3:
+                failures.append("%s stands %.2f um from the last replay column, planned %.2f um" % (cache, gap, planned_gap))
 
     # macros inside the core, apart, and keep-outs free of cells
     names = sorted(macros)
