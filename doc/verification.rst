@@ -571,6 +571,14 @@ else the tree, else the placement). Each check writes a report in
 can't be measured. Its make target reruns only when the content of its
 inputs changes, and a failed check runs again at every call.
 
+The clock report and the power ratio take the sign-off SPEFs, and each
+script fails when a SPEF is missing, empty or older than the database, so
+a database before routing fails both. An estimate from placement is made
+only when it is asked for by name (``make checks PARASITICS=placement``).
+Its reports are written to ``build/checks/placement/``, and they and the
+verdict lines state that the figures are an estimate from placement, not
+sign-off figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -596,11 +604,9 @@ Clock report
 The clock report is also the clock view handed to chip integration
 (``build/checks/clock_report.txt``). It reads the database as DEF at the
 slow corner, sources the func SDC with the clock tree taken as built and
-propagates every clock. Parasitics come from the SPEF that sign-off
-extracts from the routed database, and are estimated from the placement
-when there is none or when it is older than the database. A SPEF that
-leaves any driver without parasitics fails the check, because the
-latencies would then be too short.
+propagates every clock. Parasitics come from the slow-corner SPEF of the
+sign-off run. A SPEF that leaves any driver without parasitics fails the
+check, because the latencies would then be too short.
 
 Every latency is the arrival of the rising clk_core edge at the pin,
 early and late, with the SDC's 5% OCV derates on cell and net delays
@@ -623,7 +629,7 @@ late latency) and the skew. clk_sched and pclk are reported the same way
 without a limit.
 A gate or region that is not found, or a sink that clk_core does not
 reach, fails the check. A placed database has no clock tree yet, so its
-report shows the unbuffered clock nets and fails.
+estimate shows the unbuffered clock nets and fails.
 
 ``make clock-report-bad`` runs the report with
 ``tests/cases/clock_bad/settings.tcl``, which lowers the insertion limit
@@ -652,6 +658,10 @@ ideal before. The standard-cell power is the total less the memories, and
 includes the clock tree. The ratio is the idle figure over the full-load
 figure (``build/checks/power_ratio.txt``). ``make power-ratio-bad`` runs
 the script with a limit of 1% and passes only when it fails on it.
+``make checks-stale``, which ``make checks-bad`` also runs, gives both
+checks a copy of the slow-corner SPEF dated an hour before the database
+and passes only when each fails on its age, the power ratio before its
+first simulation.
 
 SLVT share
 ~~~~~~~~~~

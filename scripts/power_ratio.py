@@ -14,6 +14,7 @@ WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "load": ("load_start_ns", "
 # the target is judged at the slow corner, where leakage is the larger share of idle power
 CORNERS = {"SS": "slow, 0.63 V, 100 C", "TT": "typical, 0.7 V, 25 C"}
 JUDGED = "SS"
+ESTIMATED = "estimated from placement, not sign-off figures"
 
 
 class CheckError(Exception):
@@ -29,10 +30,24 @@ def run(command, log, env=None):
     return time.time() - started
 
 
+def spef_problem(corner, spef, def_file):
+    # whole seconds, as the layout scripts see the dates
+    if not spef:
+        return f"no {corner} sign-off SPEF given for the database {def_file}"
+    if not os.path.isfile(spef):
+        return f"sign-off SPEF {spef} is missing, for the database {def_file}"
+    if os.path.getsize(spef) == 0:
+        return f"sign-off SPEF {spef} is empty, for the database {def_file}"
+    if int(os.stat(spef).st_mtime) < int(os.stat(def_file).st_mtime):
+        return f"sign-off SPEF {spef} is older than the database {def_file}"
+    return ""
+
+
 def layout_env(args, extra, spef=""):
     env = dict(os.environ)
     env["CHECK_DEF"] = args.def_file
     env["CHECK_SPEF"] = spef
+    env["CHECK_PARASITICS"] = args.parasitics
     env["CLOCK_TREE_BUILT"] = "1" if args.clock_tree_built else "0"
     env.update(extra)
     return env
@@ -63,8 +78,10 @@ def cell_power(json_file):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--spef-ss", default="", help="slow-corner parasitics; empty estimates them")
-    parser.add_argument("--spef-tt", default="", help="typical-corner parasitics; empty estimates them")
+    parser.add_argument("--spef-ss", default="", help="slow-corner sign-off SPEF")
+    parser.add_argument("--spef-tt", default="", help="typical-corner sign-off SPEF")
+    parser.add_argument("--parasitics", default="signoff",
+                        help="signoff (the SPEFs, which must be newer than the database) or placement (an estimate)")
     parser.add_argument("--clock-tree-built", type=int, default=1)
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--report", default="build/checks/power_ratio.txt")
@@ -75,6 +92,23 @@ def main():
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--keep-vcd", action="store_true")
     args = parser.parse_args()
+
+    # parasitics before the simulations, which take minutes
+    spefs = {"SS": args.spef_ss, "TT": args.spef_tt}
+    problems = []
+    if args.parasitics not in ("signoff", "placement"):
+        problems.append(f"parasitics '{args.parasitics}' unknown, give signoff or placement")
+    elif not os.path.isfile(args.def_file):
+        problems.append(f"database {args.def_file} is missing")
+    elif args.parasitics == "signoff":
+        problems = [spef_problem(corner, spef, args.def_file) for corner, spef in spefs.items()]
+    else:
+        spefs = dict.fromkeys(CORNERS, "")
+    problems = [problem for problem in problems if problem]
+    for problem in problems:
+        print(f"power-ratio: FAIL, {problem}")
+    if problems:
+        return 2
 
     layout = shlex.split(args.layout)
     simulate = shlex.split(args.simulate)
@@ -98,7 +132,6 @@ def main():
                     raise CheckError(f"the {name} window was not dumped, see {args.work}/{name}.log")
 
         # power of both windows at both corners, side by side
-        spefs = {"SS": args.spef_ss, "TT": args.spef_tt}
         started = time.time()
         jobs = {}
         for corner in CORNERS:
@@ -128,6 +161,10 @@ def main():
             parasitics = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
             if parasitics is not None and int(parasitics.group(1)) != 0:
                 raise CheckError(f"{parasitics.group(1)} drivers without parasitics in {tag}_power.log")
+            spef = spefs[tag.split("_")[1]]
+            expected = f"parasitics extracted, {spef}" if spef else f"parasitics {ESTIMATED}"
+            if not re.search(f"^{re.escape(expected)}$", text, re.M):
+                raise CheckError(f"{tag}_power.log does not state '{expected}'")
             power[tag] = cell_power(os.path.join(args.work, f"{tag}.json"))
         if not args.keep_vcd:
             for name in WINDOWS:
@@ -145,7 +182,7 @@ def main():
         "activity      gate-level simulation of the workload run, the same windows at each corner",
     ]
     for corner, label in CORNERS.items():
-        lines.append(f"corner {corner}     {label}, parasitics {spefs[corner] or 'estimated from placement'}")
+        lines.append(f"corner {corner}     {label}, parasitics {spefs[corner] or ESTIMATED}")
     lines += ["", f"{'corner':6} {'window':8} {'from ns':>9} {'to ns':>9} {'cells mW':>10} {'leakage mW':>11} "
               f"{'clock mW':>10} {'macros mW':>10}"]
     for corner in CORNERS:
@@ -161,12 +198,13 @@ def main():
         lines.append(f"idle / full load at {corner}   {ratios[corner]:.2f}% {judged}")
     lines += ["", "run times: " + ", ".join(f"{step} {seconds:.0f} s" for step, seconds in times.items()), ""]
     verdict = 0
+    estimate = " (estimate from placement, not a sign-off figure)" if args.parasitics == "placement" else ""
     if ratios[JUDGED] > args.limit_pct:
         lines.append(f"power-ratio: FAIL, idle power {ratios[JUDGED]:.2f}% of full load at {JUDGED}, "
-                     f"above {args.limit_pct:.2f}%")
+                     f"above {args.limit_pct:.2f}%{estimate}")
         verdict = 1
     else:
-        lines.append(f"power-ratio: PASS, idle power {ratios[JUDGED]:.2f}% of full load at {JUDGED}")
+        lines.append(f"power-ratio: PASS, idle power {ratios[JUDGED]:.2f}% of full load at {JUDGED}{estimate}")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[2:]))

@@ -1,16 +1,47 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-
-# cell libraries of the corner, TT (0.7 V, 25 C) or SS (0.63 V, 100 C)
+# corner, TT (0.7 V, 25 C) or SS (0.63 V, 100 C)
 set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
 if {$corner ni {TT SS}} {
   puts "power_report: unknown corner $corner"
   exit 1
 }
+
+# the sign-off SPEF of this database, checked before anything is read; an estimate from placement is
+# made only when CHECK_PARASITICS asks for it by name
+set def_file $::env(CHECK_DEF)
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set parasitics_from signoff
+if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
+  set parasitics_from $::env(CHECK_PARASITICS)
+}
+set problem ""
+if {$parasitics_from ni {signoff placement}} {
+  set problem "parasitics '$parasitics_from' unknown, give signoff or placement"
+} elseif {![file isfile $def_file]} {
+  set problem "database $def_file is missing"
+} elseif {$parasitics_from eq "signoff"} {
+  if {$spef eq ""} {
+    set problem "no $corner sign-off SPEF given for the database $def_file"
+  } elseif {![file isfile $spef]} {
+    set problem "sign-off SPEF $spef is missing, for the database $def_file"
+  } elseif {[file size $spef] == 0} {
+    set problem "sign-off SPEF $spef is empty, for the database $def_file"
+  } elseif {[file mtime $spef] < [file mtime $def_file]} {
+    set problem "sign-off SPEF $spef is older than the database $def_file"
+  }
+}
+if {$problem ne ""} {
+  puts "power_report: FAIL, $problem"
+  exit 1
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+
+# cell libraries of the corner
 set corner_libs {}
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
@@ -26,7 +57,7 @@ foreach lib $corner_libs {
   read_liberty $lib
 }
 
-read_def $::env(CHECK_DEF)
+read_def $def_file
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $func_sdc
 if {$::clock_tree_built} {
@@ -35,11 +66,11 @@ if {$::clock_tree_built} {
 
 # parasitics
 source $rc_script
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+if {$parasitics_from eq "signoff"} {
   # the names hold '/' as a character, so the SPEF's own divider must be in force while it is read
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CHECK_SPEF)] 1]
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   sta::set_path_divider $divider
-  read_spef $::env(CHECK_SPEF)
+  read_spef $spef
   sta::set_path_divider /
   # an output that drives no net (a full adder's unused carry, say) has nothing to annotate
   with_output_to_variable annotation report_parasitic_annotation -report_unannotated
@@ -55,8 +86,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     }
   }
   puts "Found $unannotated unannotated drivers."
+  puts "parasitics extracted, $spef"
 } else {
   estimate_parasitics -placement
+  puts "parasitics estimated from placement, not sign-off figures"
 }
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
