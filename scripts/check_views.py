@@ -46,20 +46,54 @@ def def_die(path):
     raise ValueError(f"{path}: no DIEAREA")
 
 
+def def_pins(path):
+    """Signal pins of the DEF, with their placed point in um."""
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no PINS section")
+    pins = {}
+    for entry in section.group(1).split(";\n    - ")[0:]:
+        name = re.match(r"\s*-?\s*(\S+)", entry)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if name and placed and "+ SPECIAL" not in entry:
+            pins[name.group(1)] = (int(placed.group(1)) / units, int(placed.group(2)) / units)
+    return pins
+
+
+def edge_of(point, size):
+    x, y = point
+    if x <= 0.2:
+        return "west"
+    if x >= size[0] - 0.2:
+        return "east"
+    if y >= size[1] - 0.2:
+        return "north"
+    if y <= 0.2:
+        return "south"
+    return "inside"
+
+
 def lef_view(path, top):
     text = Path(path).read_text()
     macro = re.search(r"^MACRO\s+" + re.escape(top) + r"\s*$(.*?)^END\s+" + re.escape(top), text, re.S | re.M)
     if not macro:
         raise ValueError(f"{path}: no MACRO {top}")
     body = macro.group(1)
+    centres = {}
     size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
     pins = {}
     for name, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
         use = re.search(r"USE\s+(\w+)", pin_body)
         shapes = len(re.findall(r"RECT", pin_body))
+        first = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin_body)
+        if first:
+            x0, y0, x1, y1 = (float(value) for value in first.groups())
+            centres[name] = ((x0 + x1) / 2, (y0 + y1) / 2)
         pins[name] = (direction.group(1).lower() if direction else "", use.group(1) if use else "", shapes)
-    return (float(size.group(1)), float(size.group(2))) if size else None, pins
+    return (float(size.group(1)), float(size.group(2))) if size else None, pins, centres
 
 
 def liberty_tokens(text):
@@ -151,7 +185,7 @@ def main():
 
     # abstract
     die = def_die(args.def_file)
-    size, lef_pins = lef_view(views / f"{args.top}.lef", args.top)
+    size, lef_pins, lef_centres = lef_view(views / f"{args.top}.lef", args.top)
     if size is None or abs(size[0] - die[0]) > 1e-3 or abs(size[1] - die[1]) > 1e-3:
         misses.append(f"LEF size {size} differs from the die {die}")
     signal_pins = {name: value for name, value in lef_pins.items() if name not in POWER_PINS}
@@ -167,6 +201,31 @@ def main():
     for name, use in POWER_PINS.items():
         if name not in lef_pins or lef_pins[name][1] != use or lef_pins[name][2] == 0:
             misses.append(f"LEF has no {use.lower()} pin {name} with shapes")
+    # pins by edge, with each edge's pitch, and every LEF pin where the DEF places it
+    placed = def_pins(args.def_file)
+    by_edge = {}
+    for name in sorted(signal_pins):
+        if name not in lef_centres:
+            continue
+        edge = edge_of(lef_centres[name], size)
+        if name not in placed:
+            misses.append(f"LEF pin {name} is not placed in the DEF")
+        elif edge != edge_of(placed[name], size):
+            misses.append(f"LEF pin {name} is on the {edge} edge, the DEF places it on the {edge_of(placed[name], size)} edge")
+        elif edge in ("west", "east") and abs(lef_centres[name][1] - placed[name][1]) > 0.1:
+            misses.append(f"LEF pin {name} lies at y {lef_centres[name][1]:.3f} um, the DEF places it at {placed[name][1]:.3f} um")
+        elif edge in ("north", "south") and abs(lef_centres[name][0] - placed[name][0]) > 0.1:
+            misses.append(f"LEF pin {name} lies at x {lef_centres[name][0]:.3f} um, the DEF places it at {placed[name][0]:.3f} um")
+        by_edge.setdefault(edge, []).append(lef_centres[name])
+    for edge in ("west", "east", "north", "south", "inside"):
+        if edge not in by_edge:
+            continue
+        along = sorted(point[1] if edge in ("west", "east") else point[0] for point in by_edge[edge])
+        steps = [round(b - a, 3) for a, b in zip(along, along[1:])]
+        pitch = f"pitch {min(steps):.3f} um" if steps else "one pin"
+        lines.append(f"pins {edge}: {len(along)}, from {along[0]:.3f} to {along[-1]:.3f} um, {pitch}")
+        if edge in ("inside", "south"):
+            misses.append(f"{len(along)} LEF pins lie on the {edge} of the die, which holds none")
     lines.append(f"LEF size {size[0]:.3f} x {size[1]:.3f} um, {len(signal_pins)} signal pins, "
                  f"{lef_pins.get('VDD', ('', '', 0))[2]} VDD and {lef_pins.get('VSS', ('', '', 0))[2]} VSS shapes")
 
