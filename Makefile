@@ -35,6 +35,8 @@ include Makefile.checks
 include Makefile.views
 include tools/sim.mk
 include Makefile.eco
+include Makefile.compact
+include Makefile.feed
 
 cases:
 	python3 model/gen_cases.py

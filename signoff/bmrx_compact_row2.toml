@@ -1,0 +1,157 @@
+# written by scripts/feed_points.py (make feed-points), not by hand: python3 scripts/feed_points.py build/compact/pnr/2_1_pdn.def --vdd-x 33.21 --vss-x 3.51 --pitch 54 --pad 16 --strapless VSS:165.51 --stack 2 --config signoff/bmrx_compact.toml --name bmrx_compact_row2 --output signoff/bmrx_compact_row2.toml
+include = "signoff/bmrx.limits.toml"
+name = "bmrx_compact_row2"
+
+# release 2.0: the 1.1 netlist laid out again in the compact outline, die 162.0 x 101.52 um
+design = "build/eco1/src/design.json"
+
+# the layout to judge; -D layout=build/compact/pnr/3_2_stitch judges an earlier stage
+[vars]
+layout = "build/compact/pnr/7_eco"
+
+[files]
+synth = "build/eco1/synth/bmrx.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bmrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bmrx_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# the DSP's bumps stand 54 um apart for each rail, VDD and VSS on alternating columns 27 um apart,
+# and each 16 um pad is fed on every M9 strap of its rail beneath it, at its centre and 6 um north
+# and south of it (the plan, section "Supply feed points")
+# the die is not a whole number of bump pitches high, so every row of copies stacked at the die
+# pitch sees the bump rows at other heights. bmrx_compact feeds the first row (y 27.0 and 81.0), and
+# make feed-points writes bmrx_compact_row2 and bmrx_compact_row3 from it with the feed of the second
+# and third row.
+# the east VSS pad (x 165.51) covers the VSS ring but no VSS strap, so it is left out of the feed,
+# which can only raise the drop
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 27.81, 27.48], ["M9", 27.81, 33.48], ["M9", 27.81, 39.48], ["M9", 33.21, 27.48],
+    ["M9", 33.21, 33.48], ["M9", 33.21, 39.48], ["M9", 38.61, 27.48], ["M9", 38.61, 33.48],
+    ["M9", 38.61, 39.48], ["M9", 81.81, 27.48], ["M9", 81.81, 33.48], ["M9", 81.81, 39.48],
+    ["M9", 87.21, 27.48], ["M9", 87.21, 33.48], ["M9", 87.21, 39.48], ["M9", 92.61, 27.48],
+    ["M9", 92.61, 33.48], ["M9", 92.61, 39.48], ["M9", 135.81, 27.48], ["M9", 135.81, 33.48],
+    ["M9", 135.81, 39.48], ["M9", 141.21, 27.48], ["M9", 141.21, 33.48], ["M9", 141.21, 39.48],
+    ["M9", 146.61, 27.48], ["M9", 146.61, 33.48], ["M9", 146.61, 39.48], ["M9", 27.81, 81.48],
+    ["M9", 27.81, 87.48], ["M9", 27.81, 93.48], ["M9", 33.21, 81.48], ["M9", 33.21, 87.48],
+    ["M9", 33.21, 93.48], ["M9", 38.61, 81.48], ["M9", 38.61, 87.48], ["M9", 38.61, 93.48],
+    ["M9", 81.81, 81.48], ["M9", 81.81, 87.48], ["M9", 81.81, 93.48], ["M9", 87.21, 81.48],
+    ["M9", 87.21, 87.48], ["M9", 87.21, 93.48], ["M9", 92.61, 81.48], ["M9", 92.61, 87.48],
+    ["M9", 92.61, 93.48], ["M9", 135.81, 81.48], ["M9", 135.81, 87.48], ["M9", 135.81, 93.48],
+    ["M9", 141.21, 81.48], ["M9", 141.21, 87.48], ["M9", 141.21, 93.48], ["M9", 146.61, 81.48],
+    ["M9", 146.61, 87.48], ["M9", 146.61, 93.48]]
+sources.VSS = [
+    ["M9", 3.51, 27.48], ["M9", 3.51, 33.48], ["M9", 3.51, 39.48], ["M9", 8.91, 27.48],
+    ["M9", 8.91, 33.48], ["M9", 8.91, 39.48], ["M9", 52.11, 27.48], ["M9", 52.11, 33.48],
+    ["M9", 52.11, 39.48], ["M9", 57.51, 27.48], ["M9", 57.51, 33.48], ["M9", 57.51, 39.48],
+    ["M9", 62.91, 27.48], ["M9", 62.91, 33.48], ["M9", 62.91, 39.48], ["M9", 106.11, 27.48],
+    ["M9", 106.11, 33.48], ["M9", 106.11, 39.48], ["M9", 111.51, 27.48], ["M9", 111.51, 33.48],
+    ["M9", 111.51, 39.48], ["M9", 116.91, 27.48], ["M9", 116.91, 33.48], ["M9", 116.91, 39.48],
+    ["M9", 3.51, 81.48], ["M9", 3.51, 87.48], ["M9", 3.51, 93.48], ["M9", 8.91, 81.48],
+    ["M9", 8.91, 87.48], ["M9", 8.91, 93.48], ["M9", 52.11, 81.48], ["M9", 52.11, 87.48],
+    ["M9", 52.11, 93.48], ["M9", 57.51, 81.48], ["M9", 57.51, 87.48], ["M9", 57.51, 93.48],
+    ["M9", 62.91, 81.48], ["M9", 62.91, 87.48], ["M9", 62.91, 93.48], ["M9", 106.11, 81.48],
+    ["M9", 106.11, 87.48], ["M9", 106.11, 93.48], ["M9", 111.51, 81.48], ["M9", 111.51, 87.48],
+    ["M9", 111.51, 93.48], ["M9", 116.91, 81.48], ["M9", 116.91, 87.48], ["M9", 116.91, 93.48]]
+
+# test ports and functional ports in shift mode, strobed by the tester on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# the last flop of each chain drives scan_out; in func it carries no data but keeps the east-port budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sched_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset input enters a two-flop synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.ack", "u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "the APB request and acknowledge toggles and the descriptor FIFO's Gray pointers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_*", "u_apb.ack_rdata", "u_apb.ack_error", "u_fifo.entries"]
+reason = "held APB request and response data, used only after its toggle has passed a synchronizer, and FIFO words, read only below the synchronized write pointer"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are word-aligned and the block ignores the protection type, as the interface specification states"
+
+# the first flop of each chain takes scan_in; in func it carries no data but keeps the converter's budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+# only the ports and their order are kept from the routed 1.1 layout
+[frozen]
+start = "build/eco1/pnr/eco1.def"
+keep = ["ports", "pin_order"]
+reason = "the top connects release 2.0 as it connects 1.1, by the same ports in the same order along each edge, while the outline, the pins' places, the placement and the clock tree are new"
+
+# goals of release 2.0
+[[goal]]
+figure = "die_area_um2"
+max = 16500
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.009
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.009
+
+# hand-off views of release 2.0
+[[rebuilt]]
+committed = "views/2.0/*.lef"
+built = "build/compact/views/*.lef"
+
+[[rebuilt]]
+committed = "views/2.0/*.lib"
+built = "build/compact/views/*.lib"
+
+[[rebuilt]]
+committed = "views/2.0/*.sdc"
+built = "build/compact/views/*.sdc"
