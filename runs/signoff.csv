@@ -17,6 +17,24 @@ bmrx,setup_slack_ns,0.024706
 bmrx,synth_cells,39328
 bmrx,timed_endpoints,52882
 bmrx,wire_length_um,364143
+bmrx_compact,bench_idle_end_ns,1145.9
+bmrx_compact,bench_idle_start_ns,441.1
+bmrx_compact,bench_load_end_ns,3128.1
+bmrx_compact,bench_load_start_ns,1312.1
+bmrx_compact,bench_samples_per_cycle,8
+bmrx_compact,cell_area_um2,7052.36
+bmrx_compact,core_area_um2,15326.5
+bmrx_compact,die_area_um2,16446.2
+bmrx_compact,excepted_endpoints,722
+bmrx_compact,exceptions,13
+bmrx_compact,hold_slack_ns,0.010544
+bmrx_compact,max_delays_ns,0.8889
+bmrx_compact,period_ns,0.8889
+bmrx_compact,power_mw,82.394
+bmrx_compact,setup_slack_ns,0.021531
+bmrx_compact,synth_cells,39850
+bmrx_compact,timed_endpoints,52882
+bmrx_compact,wire_length_um,345707
 bmrx_eco1,bench_idle_end_ns,1145.9
 bmrx_eco1,bench_idle_start_ns,441.1
 bmrx_eco1,bench_load_end_ns,3128.1
