@@ -85,6 +85,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) check-placed-bad
+	$(MAKE) compact-place compact-floorplan compact-floorplan-bad
 	$(MAKE) scan
 	$(MAKE) bench-long bench-long-bad eco1-bench-long
 	$(MAKE) eq-placed
@@ -99,6 +100,7 @@ signoff:
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-compact
 
 # release 1.1: ECO 1 on the routed 1.0 database, its views and own checks, and its own sign-off
 signoff-eco1:
@@ -117,3 +119,4 @@ release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	signoff run signoff/bmrx.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record
 	signoff run signoff/bmrx_eco1.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_eco1
+	signoff run signoff/bmrx_compact.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_compact
