@@ -460,3 +460,186 @@ The ECO stage is the last one. It extracts the routed layout, repairs
 whatever still misses timing or a limit, routes the change, and writes
 the DEF and the netlist before the final extraction. Its DEF and GDS are
 the layout that sign-off judges.
+
+Compact floorplan
+-----------------
+
+Release 2.0 lays out the 1.1 netlist in a smaller outline with the same
+stages and scripts. Only the settings in ``flow/compact_settings.tcl``
+differ from 1.0's: the fixed core, the utilization band and region cap of
+the floorplan check, and the routing gap at the cache's pin edge. Every
+figure below is that of the layout signed off in run r15, and the
+trial placements and global routes that fixed the outline are recorded
+in run r14.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells, scan flops included (1.1 netlist)
+     - 6,621 um2
+   * - macros
+     - 2,949 um2
+   * - core, width x height
+     - 157.680 x 97.200 um (15,326 um2), 365 groups of eight sites, 180 row pairs
+   * - die, width x height
+     - 162.000 x 101.520 um (16,446 um2)
+   * - cells and macros over the core at the first placement
+     - 62.5%
+   * - mean cell density of the core outside the macros
+     - 53.5%
+   * - placed, taps and port buffers included (floorplan check)
+     - 64.2%
+   * - after the tree and repair on the global routes
+     - 65.8%
+
+The width is three bump pitches and the margin stays 2.16 um. The core
+height of 97.2 um is the largest whole number of row pairs that keeps
+the die under 16,500 um2 at that width with the 1.0 aspect near 1.6.
+
+The floorplan check holds the compact layout to a band of 60% to 68%
+and a region cap of 72%, against 53% to 63% and 65% at 1.0. The band's
+upper edge lies two points above the utilization after the tree and
+repair, and its lower edge keeps a layout that would fit a smaller
+outline from passing unnoticed. The cap lies above the densest region
+that routed in the trial (detect at 71.2%, with no global-route overflow
+and 1.2% of the die above 100% of the routing supply) and above the
+70.0% of the detect region here. ``make compact-floorplan-bad`` crowds
+the detect region of the placed design with 2,400 buffers, which the
+check must fail on both the band and the cap.
+
+Compact regions
+~~~~~~~~~~~~~~~
+
+The order of the regions is 1.0's. The detect width again balances the
+detect and gain regions, and comes out at 53.95 um against 63.39 um at
+1.0.
+
+.. list-table:: Regions of the compact floorplan
+   :header-rows: 1
+
+   * - Region
+     - Place (x, y in um)
+     - Cells at the floorplan (um2)
+     - Area (um2)
+     - Density at the floorplan
+     - Placed
+   * - detect
+     - 2.16 to 56.14 at full height, and 56.14 to 76.70 north of the macros
+     - 4,003
+     - 5,854
+     - 68.4%
+     - 70.0%
+   * - replay
+     - the two channels, 65.50 to 79.80 and 97.56 to 111.87, y up to 69.36
+     - 320
+     - 1,923
+     - 16.7%
+     - 21.1%
+   * - control
+     - north band from 76.70 to 128.91, y from 69.86, and the routing gap
+       121.23 to 128.91 from y = 56.86
+     - 634
+     - 1,612
+     - 39.3%
+     - 44.0%
+   * - gates
+     - 76.70 to 85.34, y from 96.12
+     - 2
+     - 28
+     - 7.2%
+     - 8.4%
+   * - gain
+     - 121.23 to 155.52 south of the cache, and 146.63 to 155.52 east of it
+     - 1,540
+     - 2,254
+     - 68.3%
+     - 68.2%
+   * - output
+     - 155.52 to 159.84 at full height
+     - 123
+     - 420
+     - 29.3%
+     - 30.8%
+
+The replay channels keep the 15.30 um that leaves rows of 14 um for
+taps, and the output strip keeps its least width of 4.32 um, so both are
+as at 1.0. The regfile columns stand at x = 56.64, 80.30, 88.70 and
+112.37 um in the orientations MY, R0, MY and R0.
+
+Routing gap at the cache
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache macro stays on the north edge with its pins facing west. At
+101.52 um its foot lies at y = 57.36 um, 12.5 um below the control band,
+so about 40 of its 139 pins would face the back of the last regfile
+column across 1 um of keep-outs, where 1.0's global route already had its
+tightest spot. The cache stands 8.68 um east of that column instead
+(``fp_cache_gap`` of 8.64 um, rounded up to the placement grid), and the
+strip between them belongs to the open control band down to the cache's
+foot. Those pins then reach the band's rows directly. In the trial the
+gap took the share of the die above 100% of the routing supply from 3.9%
+to 1.6% and the worst setup slack on the global routes from -36.8 ps to
+0 (run r14).
+
+Compact pins
+~~~~~~~~~~~~
+
+Ports, edges and order are 1.0's. The east edge cannot hold its 272 pins
+at 0.384 um within the core height, so the floorplan reduces its pitch to
+the largest multiple of the 0.048 um grid that fits.
+
+.. list-table:: Pins of the compact outline
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Pitch
+   * - west
+     - 257
+     - y = 1.596 to 99.900
+     - 0.384 um
+   * - east
+     - 272
+     - y = 5.244 to 96.300
+     - 0.336 um
+   * - north
+     - 147
+     - x = 41.820 to 105.564
+     - 0.384 um
+
+Compact power grid
+~~~~~~~~~~~~~~~~~~
+
+The grid is built by the same script with the same layers, widths and
+pitches, so the M9 straps stand at the same x positions from the die's
+west edge as at 1.0 and end at the narrower core. The feed and its
+reason are in the plan, section Supply feed of release 2.0.
+
+.. list-table:: Static drop of the compact layout
+   :header-rows: 1
+
+   * - Feed
+     - Bump rows, y (um)
+     - VDD
+     - VSS
+   * - first row of copies (bmrx_compact)
+     - 27.00, 81.00
+     - 1.40% (9.8 mV)
+     - 1.86% (13.0 mV)
+   * - second row stacked at the die pitch
+     - 33.48, 87.48
+     - 1.50% (10.5 mV)
+     - 1.93% (13.5 mV)
+   * - third row stacked at the die pitch
+     - 39.96, 93.96
+     - 1.66% (11.6 mV)
+     - 2.09% (14.7 mV)
+
+All three lie under the specification's 3% per rail, with the sign-off
+power of the workload (82.39 mW) in run r15.

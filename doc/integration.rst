@@ -7,10 +7,11 @@ for each port. ``make views`` builds the views from the routed layout
 (``build/pnr/7_eco``) into ``build/views``, and ``make views-commit``
 copies the LEF, Liberty and SDC views into ``views/``, where the
 sign-off command's rebuilt check compares them with the ones just built.
-The GDS, netlist, SPEF and clock report are built only, never committed.
-The figures in these notes are from the release run r11 (release 1.0,
-commit e27f2cd, the routed layout of commit 6274a7c rebuilt from a clean
-checkout) and the project's own checks on the same layout.
+The GDS, netlist, SPEF and clock report of 1.0 and 1.1 are built only,
+never committed. The figures in these notes are from the release run
+r11 (release 1.0, commit e27f2cd, the routed layout of commit 6274a7c
+rebuilt from a clean checkout) and the project's own checks on the same
+layout, except where a release section names another run.
 
 Release 1.1
 -----------
@@ -51,6 +52,362 @@ at 1.1, the same path as at 1.0 (the detector history's scan hop),
 from the sign-off run r12 of the ECO layout and the release run of 1.1
 (run record r13); it is the figure that covers faster wires at the top
 (see below). Setup at SS is +24.7 ps in func, as at 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second hard macro of the 1.1 function, laid out again
+in a smaller outline (plan, section "Compact outline and release 2.0").
+Its netlist is that of 1.1, the same patched RTL synthesized the same
+way. The function, the ports, the register map, REVISION (reads
+0x00000101, as at 1.1), the resets and the eight scan chains are those
+of 1.1, and the pins keep their order along each edge. The sign-off of
+2.0 (configuration bmrx_compact) holds ports and pin order equal to the
+routed 1.1 database (0 changes). The outline, the LEF, the pin
+positions, the placement and the clock tree are new. The top must
+therefore treat 2.0 as a new macro and floorplan it again from the 2.0
+LEF (``views/2.0/bmrx.lef``), which gives the size. A place planned for
+a 1.0 or 1.1 copy does not take a 2.0 copy.
+
+The die is 162.000 x 101.520 um (16,446 um2, against 18,336 um2 at 1.0
+and 1.1) and the core 157.68 x 97.2 um, with the same 2.16 um margin.
+Data flow and regions are those of 1.0: detect in the west, then the
+replay macros, gain and the output strip in the east, with the control
+band and the clock gates under the clock pins at the centre of the north
+edge. The cache macro stands on the north edge with its pins facing
+west, and a routing gap of 8.68 um is left between the last replay
+column and the cache's pin edge. The floorplan document, section Compact
+floorplan, derives these sizes. The figures below are from the sign-off
+run r15 of bmrx_compact unless another run is named.
+
+Pins of 2.0
+~~~~~~~~~~~
+
+Signal pins stay on M4 and M5 and the supply pins on M9, and the LEF
+still blocks every layer from M1 to M9 over the whole block. Positions
+are pin centres in the block's own frame (orientation R0), in um, as the
+views check reports them for the 2.0 views:
+
+.. list-table:: Pins of release 2.0
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position
+     - Pitch (um)
+   * - west (x = 0)
+     - M4
+     - conv_data[255:0], conv_valid
+     - 257
+     - y = 1.596 to 99.900
+     - 0.384
+   * - east (x = 162.000)
+     - M4
+     - eq_data[255:0], eq_source_id[7:0], eq_onset_phase[4:0],
+       eq_burst_end, eq_burst_start, eq_valid
+     - 272
+     - y = 5.244 to 96.300
+     - 0.336
+   * - north (y = 101.520)
+     - M5
+     - apb_paddr, apb_penable, apb_pprot, apb_prdata, apb_pready,
+       apb_psel, apb_pslverr, apb_pstrb, apb_pwdata, apb_pwrite
+     - 88
+     - x = 41.820 to 75.228
+     - 0.384
+   * - north
+     - M5
+     - pclk, clk_sched, clk_core, scan_clk
+     - 4
+     - x = 77.148, 79.068, 80.988, 82.908
+     - 1.920
+   * - north
+     - M5
+     - sd_data[31:0], sd_ready, sd_valid, rst_apb_n, rst_core_n,
+       rst_sched_n, scan_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - 55
+     - x = 84.828 to 105.564
+     - 0.384
+
+At 1.0 and 1.1 every edge has a pitch of 0.384 um. The east edge of 2.0
+holds 272 pins, which at that pitch would need 104.1 um, more than the
+97.2 um core height, so they stand 0.336 um (seven tracks) apart. Every
+pin centre lies on a track of its layer with the same 12 nm offset and
+48 nm pitch as at 1.0.
+
+The orientations and the placement grid of section Outline and pins hold
+for 2.0 unchanged, including the table "Placement of a copy". The die's
+width and height are whole multiples of 0.432 um and 2.160 um, as at
+1.0, and the tracks and cell rows stand at the same offsets in the
+block's frame.
+
+Supply feed of 2.0
+~~~~~~~~~~~~~~~~~~
+
+The M9 straps keep their width, pitch and x positions in the block's
+frame, and the pads of section Supply keep theirs: VDD at x = 33.21,
+87.21 and 141.21 um, VSS at x = 3.51, 57.51 and 111.51 um. The VSS pad
+at x = 165.51 um lies beyond the 162.0 um die and lands on no strap, so
+it is not counted. It is the west VSS pad of the next copy to the east.
+A copy therefore needs six VDD and six VSS bumps (six and eight at 1.0),
+which the sign-off configuration feeds at 54 VDD and 48 VSS points. The
+west VSS pad overhangs the die by 4.5 um, as at 1.0.
+
+The width is three bump pitches of 54 um, so copies placed side by side
+at the die pitch all see the bump grid at the same offset. The height is
+not a multiple of 54 um. A row of copies stacked at the die pitch of
+101.52 um sees the bump rows at other heights, row k at
+y = 27 + 54j - 101.52(k - 1) um taken modulo 54, in its own frame. The
+first three rows were analysed, each with its own feed
+(``signoff/bmrx_compact_row2.toml`` and ``_row3.toml``, written by
+``make feed-points``, for the second and third row):
+
+.. list-table:: Static IR drop of 2.0 by row of copies
+   :header-rows: 1
+
+   * - Row
+     - Bump rows, y (um)
+     - Feed points, VDD and VSS
+     - Drop on VDD
+     - Drop on VSS
+     - Run
+   * - 1
+     - 27.00, 81.00
+     - 54 and 48
+     - 1.40% (9.8 mV)
+     - 1.86% (13.0 mV)
+     - r15, bmrx_compact
+   * - 2
+     - 33.48, 87.48
+     - 54 and 48
+     - 1.50% (10.5 mV)
+     - 1.93% (13.5 mV)
+     - r15, bmrx_compact_row2
+   * - 3
+     - 39.96, 93.96
+     - 54 and 48
+     - 1.66% (11.6 mV)
+     - 2.09% (14.7 mV)
+     - r15, bmrx_compact_row3
+
+Every row is under the specification's 3% per rail, so copies of 2.0 may
+be stacked at the die pitch of 101.52 um for up to three rows. Further
+rows see further offsets, which were not analysed. A fourth row needs its
+own analysis with its own feed points, or else the rows must be placed at
+a pitch of 108 um (two bump pitches), at which every row sees the first
+row's offsets. As at 1.0, the feed is given in the block's frame and
+turns with the copy, and the block takes the whole 3%.
+
+Clocks and port timing of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees were built again on the new placement. The top uses the
+figures below in place of those of section Clocks, in the same way:
+
+.. list-table:: Mean clock arrival at the registers of 2.0 (ps), run r15
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - func
+     - 265.9
+     - 195.1
+     - 155.7
+   * - clk_sched
+     - func
+     - 260.0
+     - 187.3
+     - 145.3
+   * - pclk
+     - func
+     - 265.7
+     - 193.3
+     - 150.9
+   * - scan_clk
+     - shift
+     - 294.4
+     - 216.0
+     - 172.0
+
+pclk now arrives 21.7 ps earlier at SS than at 1.0, and the other clocks
+move by at most 4.4 ps. In the 2.0 clock report (``views/2.0``) clk_core
+reaches the tap point of its trunk at 66.8 ps late and 54.0 ps early, as
+at 1.0, and the four regional gates at 67.3 to 67.8 ps late.
+
+.. list-table:: Latency by clock and region of 2.0 at SS with OCV (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Region
+     - Sinks
+     - Earliest early
+     - Earliest late
+     - Latest late
+     - Latest late at 1.0
+   * - clk_core
+     - detect
+     - 6,901
+     - 236.3
+     - 287.1
+     - 294.0
+     - 290.7
+   * - clk_core
+     - replay (with the eight replay macros)
+     - 575
+     - 229.2
+     - 271.5
+     - 300.0
+     - 299.1
+   * - clk_core
+     - gain
+     - 1,554
+     - 244.1
+     - 291.0
+     - 295.4
+     - 307.5
+   * - clk_core
+     - output
+     - 272
+     - 248.1
+     - 292.3
+     - 293.8
+     - 297.2
+   * - clk_core
+     - ungated (with the cache macro)
+     - 658
+     - 246.0
+     - 289.2
+     - 299.2
+     - 296.6
+   * - clk_sched
+     - all
+     - 145
+     - 241.3
+     - 277.4
+     - 278.8
+     - 274.2
+   * - pclk
+     - all
+     - 90
+     - 246.9
+     - 283.4
+     - 284.9
+     - 307.5
+
+Over the whole clk_core domain the insertion delay is at most 300.0 ps
+(limit 350) and the skew 70.8 ps (limit 80), against 307.5 and 76.4 ps
+at 1.0.
+
+The port budgets keep their values and their meaning (section Port
+timing). Their reference registers were chosen again on the new tree,
+and every one of them changed. The rest of both SDCs is as at 1.1 but for
+the note line.
+
+.. list-table:: Reference registers of the port budgets
+   :header-rows: 1
+
+   * - Clock
+     - Budget
+     - Reference register at 1.1
+     - Reference register at 2.0
+   * - clk_core
+     - 320 ps in, 400 ps out
+     - ``u_front/u_detector/u_energy/g_window[0].energy[16]``
+     - ``u_front/u_detector/u_energy/history[1432]``
+   * - clk_sched
+     - 1.8 ns each way
+     - ``u_fifo/entries[1][4]``
+     - ``u_fifo/entries[1][11]``
+   * - pclk
+     - 4.5 ns each way
+     - ``u_apb/held_wdata[29]``
+     - ``u_apb/held_wdata[3]``
+   * - scan_clk (shift)
+     - 3.0 ns each way
+     - ``u_front/u_detector/u_energy/g_window[0].energy[16]``
+     - ``u_front/u_detector/u_onset/later_sum[167]``
+
+.. list-table:: Worst slack of 2.0 against 1.1
+   :header-rows: 1
+
+   * - Check
+     - 1.1 (run r12)
+     - 2.0 (run r15)
+   * - setup at SS, func
+     - +24.7 ps
+     - +21.5 ps
+   * - setup at SS, shift
+     - +5,175 ps
+     - +5,431 ps
+   * - hold at FF, func and shift
+     - +9.659 ps
+     - +10.544 ps
+
+The worst hold path is again a scan hop of the detector history. The kit
+has one RC corner, so as at 1.1 the block's own hold margin at FF
+(+10.5 ps at 2.0) is what covers faster wires at the top (section
+Views).
+
+Scan of 2.0
+~~~~~~~~~~~
+
+The eight chains of section Scan are stitched again after placement, so
+the order of the flops along each chain is new and test patterns must be
+generated from the 2.0 scan-inserted netlist. Each chain keeps its ports,
+clock domain, length and pattern polarity:
+
+.. list-table:: Scan chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Clock domain in func
+     - Flops each at 1.0
+     - Flops each at 2.0
+     - Pattern
+   * - 0, 1, 3, 4, 5
+     - clk_core
+     - 1,657
+     - 1,657
+     - inverted
+   * - 2
+     - clk_core
+     - 1,658
+     - 1,658
+     - true
+   * - 6
+     - clk_sched
+     - 145
+     - 145
+     - inverted
+   * - 7
+     - pclk
+     - 90
+     - 90
+     - true
+
+Views of 2.0
+~~~~~~~~~~~~
+
+``make compact-views`` builds the views of 2.0 from the compact layout
+(``build/compact/pnr/7_eco``) into ``build/compact/views``, with the
+same files and corners as the table of section Views. ``make
+compact-views-commit`` copies the LEF, Liberty and SDC views into
+``views/2.0`` together with the clock report
+(``bmrx_clock_report.txt``), and the GDS, the scan-inserted netlist and
+the SPEF compressed (``bmrx.gds.gz``, ``bmrx.v.gz``, ``bmrx.spef.gz``).
+The sign-off configuration bmrx_compact compares the committed LEF,
+Liberty and SDC views with the ones it rebuilds. The compressed files
+are not compared, because the GDS and the SPEF carry the date on which
+they were written. The views check passes on the 2.0
+views. The Liberty models have the same 676 pins, setup and hold arcs
+and clocked outputs as 1.0's, their ``area`` attribute is
+9,942 um2, and the footprint is the LEF's 162.000 x 101.520 um.
 
 Views
 -----
@@ -121,7 +478,8 @@ the slow clock-to-output and hide hold misses at the top. The models are
 written from the mode's constraints without their driving cell, because
 the model would otherwise add that cell's delay to every arc. The
 models' ``area`` attribute is the area of the block's cells and macros
-(9,943 um2), and the block's footprint is the LEF's 169.776 x 108.000 um.
+(9,943 um2), and the footprint of 1.0 and 1.1 is the LEF's
+169.776 x 108.000 um.
 
 The views check (``make check-views``) holds every view to the routed
 netlist: LEF and Liberty pins equal the netlist's 676 ports in name and
@@ -135,12 +493,12 @@ a fast model that carries the slow corner's delays
 Outline and pins
 ----------------
 
-The die is 169.776 x 108.000 um (18,336 um2), with its origin at the
-lower left corner. Signals inside the block use M2 to M7, and M8 and M9
-carry only its power grid. The LEF blocks every layer from M1 to M9 over
-the whole block, so the top routes nothing over it and reaches it only at
-its pins. Pin positions below are the centres of the pin shapes in the
-block's own frame (orientation R0), in um.
+The die of 1.0 and 1.1 is 169.776 x 108.000 um (18,336 um2), with its
+origin at the lower left corner. Signals inside the block use M2 to M7,
+and M8 and M9 carry only its power grid. The LEF blocks every layer from
+M1 to M9 over the whole block, so the top routes nothing over it and
+reaches it only at its pins. Pin positions below are the centres of the
+pin shapes in the block's own frame (orientation R0), in um.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -254,12 +612,13 @@ level above it. A top that feeds a copy any other way (other positions,
 a pitch that drifts across the copies, smaller pads or a feed through a
 grid of its own) is not covered by that figure, and the drop must be
 analysed again with the copy's own feed points, which the sign-off
-configuration takes as its power sources. Because the die is not a
-whole multiple of the 54 um bump pitch wide, copies placed side by side
-at the die pitch see the bump grid at different offsets. The macros'
-power is estimated from their typical views and a stated figure (3.0 mW
-for each replay macro, 1.0 mW for the cache), so the drop is an estimate
-too. The plan gives the derivation (section Supply feed points).
+configuration takes as its power sources. Because the die of 1.0 and 1.1
+is not a whole multiple of the 54 um bump pitch wide, copies placed side
+by side at the die pitch see the bump grid at different offsets. The
+macros' power is estimated from their typical views and a stated figure
+(3.0 mW for each replay macro, 1.0 mW for the cache), so the drop is an
+estimate too. The plan gives the derivation (section Supply feed
+points).
 
 Clocks
 ------

@@ -621,3 +621,94 @@ The ECO keeps its own targets: at most 250 cells added, no start cell
 moved, setup at SS at least +20 ps and hold at FF at least +9 ps in both
 modes. The 1.0 integration notes gave the top +9.7 ps of hold inside the
 block, so the 1.1 notes give it the 1.1 figure (design review, row E-4).
+
+Compact outline and release 2.0
+-------------------------------
+
+Eight copies of the block sit on the DSP, so its die area sets their
+cost. Release 2.0 is a second hard macro of the 1.1 function in a die of
+at most 16,500 um2, 10% under the 18,336 um2 of releases 1.0 and 1.1,
+for a top that wants the smaller copy. Releases 1.0 and 1.1 stay as they
+are and keep rebuilding byte for byte.
+
+The netlist is 1.1's: the patched sources of ECO 1, synthesized with the
+1.0 script and settings (39,850 cells). No RTL change was made, so
+REVISION still reads 0x00000101, and the ports, pin order, register map
+and every latency are those of 1.1. A change that only the RTL could
+make would be a further patch for 2.0 alone, and one that changed a
+latency, D_MIN or an outcome would set REVISION to 0x00000200. The
+layout needed none (design review, row C-5).
+
+The compact layout runs the 1.0 layout stages on that netlist in a
+build folder of its own, with the settings that differ from 1.0's in a
+file of their own (``flow/compact_settings.tcl``). The floorplan
+document, section Compact floorplan, gives the outline, regions, pins and
+grid. In short:
+
+.. list-table:: Compact outline against 1.0
+   :header-rows: 1
+
+   * - Quantity
+     - 1.0 and 1.1
+     - 2.0
+   * - die, width x height
+     - 169.776 x 108.000 um (18,336 um2)
+     - 162.000 x 101.520 um (16,446 um2)
+   * - core, width x height
+     - 165.456 x 103.680 um (17,154 um2)
+     - 157.680 x 97.200 um (15,326 um2)
+   * - cells and macros over the core at the first placement
+     - 56%
+     - 62.5%
+   * - placed (floorplan check)
+     - 57.3%
+     - 64.2%
+   * - utilization band and region cap of the floorplan check
+     - 53 to 63%, 65%
+     - 60 to 68%, 72%
+   * - routing gap at the cache's pin edge
+     - 1.0 um (the two keep-outs)
+     - 8.68 um
+
+The width is three bump pitches of 54 um, so copies side by side at the
+die pitch see the bump grid at one offset. The height is 180 row pairs
+(97.2 um) and the same 2.16 um margin as at 1.0. It is not a multiple of
+54 um, so rows of copies stacked at the die pitch see the bump rows at
+other heights (section Supply feed of release 2.0 below).
+
+The area comes from the logic regions at a higher equal density (detect
+and gain at 68% at the floorplan, against 57%), from the control band and
+from a narrower detect region. The replay channels were already at the
+least width that keeps rows for taps, and the output strip at its least
+width, so neither changed. The macro arrangement is 1.0's, with the cache
+moved 7.7 um further east: at 101.52 um the cache's foot stands 12.5 um
+below the control band, so about 40 of its west pins would face the last
+replay column across 1 um of keep-outs. The gap opens the control band
+down to the cache's foot and was chosen from the trial placements and
+global routes of run r14 (design review, rows C-1 and C-3).
+
+Supply feed of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump plan of section Supply feed points holds, in the same frame:
+VDD pads at x = 33.21, 87.21 and 141.21 um, VSS pads at x = 3.51, 57.51
+and 111.51 um, and a copy in the first row sees the bump rows at
+y = 27.0 and 81.0 um. The VSS pad at x = 165.51 um lies outside the
+162.0 um die over the VSS ring only, and it is the west VSS pad of the
+next copy to the east, so the feed leaves it out. That gives 54 VDD and
+48 VSS feed points (``scripts/feed_points.py``, which reproduces the 1.0
+and 1.1 feed exactly from their grid).
+
+A second row of copies stacked at the die pitch sees the bump rows at
+y = 33.48 and 87.48 um, and a third row at 39.96 and 93.96 um, with the
+south core edge 37.8 um from a bump row against 25 um in the first row.
+The sign-off IR check was run with each of these feeds
+(``signoff/bmrx_compact_row2.toml`` and ``row3``, written by
+``make feed-points``). The integration notes, section Release 2.0, give
+the figures and the placement rule that follows from them.
+
+The layout targets of 2.0 are goals of its own sign-off configuration,
+bmrx_compact: die area at most 16,500 um2, setup at SS at least +20 ps
+and hold at FF at least +9 ps in both modes, as the top was told at 1.1
+(design review, row C-4). Every target of the specification holds
+unchanged.
