@@ -279,3 +279,104 @@ otherwise.
      - Sign-off run r12: hold at FF +9.659 ps in func and in shift (goal
        +9 ps), the same path as at 1.0; integration notes, section
        "Release 1.1"
+
+Compact outline (release 2.0)
+-----------------------------
+
+The plan of release 2.0 (plan, section "Compact outline and release
+2.0") was reviewed in the same way before the compact layout was built.
+Figures are from the trial run r14 and the first full pass r15
+(configuration bmrx_compact) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - At 162.0 x 101.52 um the 1.0 placed cells with taps and the macros
+       fill 64% of the core, outside the 1.0 floorplan check's band of
+       53% to 63%, and the detect and gain regions balance near 68%,
+       over the 1.0 cap of 65%. The plan's first estimate counted
+       synthesized cells only.
+     - serious
+     - The compact layout has its own band (60% to 68%) and region cap
+       (72%) in its own settings, derived in the floorplan document from
+       the trial placements and global routes, and the outline was fixed
+       only after them. The area comes from the logic regions and the
+       control band, while the channels and the output strip keep 1.0's
+       widths.
+     - Run r14 (five trials, no overflow, congestion pictures), and the
+       compact floorplan check passes at 64.2%, detect 70.0%, gain 68.2%,
+       and ``make compact-floorplan-bad`` fails it on band and cap
+   * - C-2
+     - At 101.52 um rows of copies stacked at the die pitch see the bump
+       rows at other offsets, up to 37.8 um from the south core edge in
+       the third row, so one IR analysis no longer covers every copy.
+     - serious
+     - IR is signed off at the first row's feed and analysed by the
+       sign-off IR check with the feed of the second and third rows
+       (configurations bmrx_compact_row2 and row3, written by
+       ``make feed-points``). The integration notes allow three rows at
+       the die pitch and require their own analysis or a 108 um row pitch
+       for more.
+     - Run r15: 1.86%, 1.93% and 2.09% on VSS (1.40%, 1.50% and 1.66% on
+       VDD), and the integration notes, section "Release 2.0"
+   * - C-3
+     - With the cache 1 um from the last replay column, its foot stands
+       12.5 um below the control band, about 40 of its west pins face
+       the column's back, and the band mouth beside it is the die's
+       tightest routing spot.
+     - serious
+     - A routing gap of 8.64 um (8.68 um on the placement grid) between
+       the column and the cache's pin edge, open to the control band down
+       to the cache's foot (``fp_cache_gap``), chosen from the trials.
+       The floorplan check fails a gap below the planned one.
+     - Run r14: share of the die above 100% of the routing supply 3.9%
+       without the gap and 1.6% with it, tightest spot moved off the pin
+       edge, setup on the global routes from -36.8 ps to met
+   * - C-4
+     - A compact build that ends at +3 ps of hold at FF passes the
+       specification's limits, while the top relies on the block's own
+       hold margin to cover faster wires.
+     - serious
+     - bmrx_compact carries goals: die area at most 16,500 um2, setup at
+       SS at least +20 ps and hold at FF at least +9 ps in both modes.
+     - Run r15: goals 7 of 7, die 16,446 um2, setup +21.5 ps (func) and
+       +5,431 ps (shift), hold +10.544 ps in both modes
+   * - C-5
+     - A 2.0-only RTL change that adds latency would raise D_min while
+       REVISION still reads 0x00000101.
+     - serious
+     - No RTL change was made: the compact layout met setup at SS
+       without one. A change seen at the ports or registers would set
+       REVISION to 0x00000200.
+     - bmrx_compact judges the 1.1 sources and netlist (design, bench,
+       equiv and rtl pass in run r15)
+   * - C-6
+     - A die height of 101.25 um gives a core of 179.5 row pairs.
+     - minor
+     - Die 162.0 x 101.52 um, core 97.2 um high (180 row pairs).
+     - Run r15: die_area_um2 16,446, placement passes, and the floorplan check
+   * - C-7
+     - The 272 east pins need 104.1 um at 0.384 um, more than the core
+       height, so the flow cuts the east pitch while the other edges keep
+       0.384 um.
+     - minor
+     - The floorplan document and the integration notes give each edge's
+       pitch (east 0.336 um). The views check reports the pins by edge
+       from the LEF and fails a LEF pin that is not where the DEF places
+       it.
+     - Views check on the 2.0 views (west 257 at 0.384 um, east 272 at
+       0.336 um, north 147 at 0.384 um) and its bad input
+   * - C-8
+     - make release grows by about 40 minutes, and a compact layout in CI
+       could take the CI run past its 20 minutes.
+     - minor
+     - CI places the compact layout and runs its floorplan check and bad
+       input only, and the README says what CI leaves out.
+     - CI time in the README
