@@ -432,6 +432,9 @@ A 1.0 block answers the addresses of the 1.1 registers with PSLVERR, as
 it answers any address outside its table, so software tells the two
 releases apart by one read of REVISION: PSLVERR at 1.0, 0x00000101 at
 1.1. Every other register behaves at 1.1 exactly as at 1.0.
+Release 2.0 is the 1.1 function in a smaller outline, with the same
+registers, latencies and D_MIN, so it also reads 0x00000101 and software
+treats it as 1.1.
 
 Counters
 --------

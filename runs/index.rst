@@ -134,3 +134,21 @@ corner.
      - 0
      - 0
      - 10,003 and 10,016 (58.9%)
+   * - r14
+     - 9f8744e with the settings of 80efd7b (compact trials)
+     - five trial placements and global routes of the compact outline, no overflow in any
+     - 0 (on the global routes, chosen trial)
+     - 0
+     - not run
+     - 0 (1.6% of the die above the routing supply)
+     - not run
+     - 9,837 (64.2%)
+   * - r15
+     - 52c598b, views 9cf732c, record 151530a (compact layout)
+     - compact layout to GDS, bmrx_compact SIGNOFF PASS (31 passed), record written, IR of the stacked rows
+     - +21.5
+     - 0
+     - +10.5 func and shift
+     - 0
+     - 0
+     - 10,082 (65.8%)
