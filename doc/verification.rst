@@ -672,3 +672,42 @@ given both over the logic cells and over all standard cells, with the
 tap, filler and decap cells, and both are held to the limit.
 ``make vt-share-bad`` runs the script with a limit of 1% and passes only
 when it fails.
+
+Checks of release 2.0
+---------------------
+
+Release 2.0 has the 1.1 sources, so the bench, the reset check and the
+long run are those of 1.1 (``make compact-sim`` runs the last two again
+into ``build/compact/sim``). The layout checks run on the compact layout
+with its own settings and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Bad input
+   * - ``make compact-floorplan``
+     - the floorplan check with the compact band (60% to 68%), cap (72%)
+       and routing gap at the cache (8.64 um)
+     - ``make compact-floorplan-bad``: the placed design with 2,400
+       buffers added to the detect region
+       (``tests/cases/floorplan_bad/overfill.py``), which must fail on
+       both the band and the cap
+   * - ``make compact-scan``
+     - chains and shift on the stitched and on the routed netlist
+     - the broken chain of ``make scan-bad``
+   * - ``make compact-views``
+     - the views check on the 2.0 views, with the pins by edge and each
+       edge's pitch
+     - the fast model with slow delays, and a LEF with conv_valid moved
+       0.3 um off the west edge
+   * - ``make compact-checks``
+     - clock report, power ratio and SLVT share on the sign-off SPEFs of
+       bmrx_compact
+     - ``make compact-checks-bad``, as for 1.0, the stale SPEF included
+   * - ``make feed-points-check``
+     - the feed generator gives 1.0's sources from 1.0's grid, and the
+       compact configurations hold the feed of the compact grid
+     - ``make feed-points-bad``: a grid without M9 straps, and the compact
+       plan without leaving out the east VSS pad
