@@ -93,6 +93,10 @@ was kept, with the 1.0 output strip.
      - 448,425
 
 Setup at placement is the placement stage's estimate at SS in func.
+On the chosen trial's global routes, before their repair, two endpoints
+missed setup at SS (worst -16.9 ps), both in the gain region's code
+queue (``u_back/u_codeq/head`` bits), as in the first trial, whose
+worst endpoint was ``u_back/u_codeq/apply_code[6]``. Repair met both.
 Every trial ended its global route with no overflow on any layer. The
 chosen layout's demand by layer after repair is 14.0% on M2, 19.4% on
 M3, 28.7% on M4, 15.2% on M5, 35.2% on M6 and 17.4% on M7 (1.0: 12.8%,

@@ -123,7 +123,9 @@ whole run then gave the verdict below.
      - 1.94%
      - 1.86% (VSS)
 
-The worst setup path at SS runs inside the detector's energy sums
+No class of check needed a closure step beyond the 1.0 flow: the ECO
+stage found nothing to repair, and every check passed at the first
+whole run but the two above. The worst setup path at SS runs inside the detector's energy sums
 (``u_energy/span[4]`` to ``g_window[3].energy[69]``, +21.5 ps), the path
 that synthesis already named as its latest. The worst hold endpoint at FF
 is +10.544 ps in both modes.
