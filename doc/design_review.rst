@@ -346,8 +346,9 @@ Figures are from the trial run r14 and the first full pass r15
      - serious
      - bmrx_compact carries goals: die area at most 16,500 um2, setup at
        SS at least +20 ps and hold at FF at least +9 ps in both modes.
-     - Run r15: goals 7 of 7, die 16,446 um2, setup +21.5 ps (func) and
-       +5,431 ps (shift), hold +10.544 ps in both modes
+     - Runs r15 and r16 (release, ``--release``): goals 7 of 7, die
+       16,446 um2, setup +21.5 ps (func) and +5,431 ps (shift), hold
+       +10.544 ps in both modes
    * - C-5
      - A 2.0-only RTL change that adds latency would raise D_min while
        REVISION still reads 0x00000101.
@@ -379,4 +380,5 @@ Figures are from the trial run r14 and the first full pass r15
      - minor
      - CI places the compact layout and runs its floorplan check and bad
        input only, and the README says what CI leaves out.
-     - CI time in the README
+     - Run r16: CI passed in 1,034 s on four cores, and the release run
+       took 147 minutes for the three releases; both are in the README

@@ -152,3 +152,12 @@ corner.
      - 0
      - 0
      - 10,082 (65.8%)
+   * - r16
+     - ec7d82a (release 2.0; rows' drop from 492b1dc)
+     - clean checkout to all three layouts and views, SIGNOFF PASS with --release for bmrx, bmrx_eco1 and bmrx_compact, records renewed unchanged
+     - +24.7, +24.7, +21.5
+     - 0
+     - +9.7, +9.7, +10.5 func and shift
+     - 0
+     - 0
+     - 10,003, 10,016 and 10,082
