@@ -382,3 +382,15 @@ Figures are from the trial run r14 and the first full pass r15
        input only, and the README says what CI leaves out.
      - Run r16: CI passed in 1,034 s on four cores, and the release run
        took 147 minutes for the three releases; both are in the README
+   * - C-9
+     - Release 2.0 committed its GDS, scan-inserted netlist and SPEF
+       (compressed) in views/2.0, while the specification's Out of scope paragraph keeps netlists, GDS and SPEF out of the repository and
+       the views of 1.0 and 1.1 commit only the LEF, Liberty and SDC.
+     - serious
+     - The three files leave views/2.0 and make compact-views-commit no
+       longer writes them; they are built by make compact-views, and the
+       integration notes' section "Release 2.0" and
+       views/2.0/bmrx_built_views.sha256 give their digests at 2.0, with
+       make compact-views-digest to compare a rebuild.
+     - The tree of views/2.0; make compact-views-digest on the rebuild of
+       run r17 and its bad input (a changed netlist fails)

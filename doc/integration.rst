@@ -399,12 +399,45 @@ Views of 2.0
 same files and corners as the table of section Views. ``make
 compact-views-commit`` copies the LEF, Liberty and SDC views into
 ``views/2.0`` together with the clock report
-(``bmrx_clock_report.txt``), and the GDS, the scan-inserted netlist and
-the SPEF compressed (``bmrx.gds.gz``, ``bmrx.v.gz``, ``bmrx.spef.gz``).
-The sign-off configuration bmrx_compact compares the committed LEF,
-Liberty and SDC views with the ones it rebuilds. The compressed files
-are not compared, because the GDS and the SPEF carry the date on which
-they were written. The views check passes on the 2.0
+(``bmrx_clock_report.txt``). The sign-off configuration bmrx_compact
+compares the committed LEF, Liberty and SDC views with the ones it
+rebuilds.
+
+The GDS, the scan-inserted netlist and the SPEF of 2.0 are built by
+make from the committed sources, as for 1.0 and 1.1, and are not
+committed: the specification's Out of scope paragraph keeps netlists,
+GDS and SPEF out of the repository. They lie in ``build/compact/views``
+after ``make compact-views``. Release 2.0 first committed them
+compressed in ``views/2.0`` (commit 9cf732c); they were removed again
+in the commit that added ``views/2.0/bmrx_built_views.sha256``, which
+holds their digests. The files committed at 9cf732c were written from
+the build of run r15, whose routed DEF the release run r16 rebuilt byte
+for byte; the build folder of r16 itself was not kept, so the digests
+are those of the committed files.
+
+.. list-table:: Built views of 2.0 (files of 9cf732c, build of run r15)
+   :header-rows: 1
+
+   * - File
+     - sha256 of the file
+     - sha256 with the write time set aside
+   * - ``bmrx.gds``
+     - ``ca19e0d1ef14309356749632c47a44be37fb18c17dae6d853739be0aa229ad3c``
+     - ``29dae825bc58c55b3f18b270c6f123fcfd057d4897e85e6f315c9c5e8aba5b8e``
+   * - ``bmrx.v``
+     - ``4a1b8196975fe2fc3c67ab59fc4236f4509531a55eeb926dc710914df7aa19d1``
+     - the same (the netlist holds no date)
+   * - ``bmrx.spef``
+     - ``10309e0e87bc1fc9ac1e77385cb7aff33fb4e876f3d54abac5e92d5f6608b723``
+     - ``9a8c764411c00d8bbb07ab0c157e0c8de24472255dc47ca2b835cff25a1872c2``
+
+The GDS and the SPEF carry the time at which they were written (the GDS
+library and structure dates, the SPEF's ``*DATE`` line), so a rebuild
+differs from the release in those bytes alone. ``make
+compact-views-digest`` compares a rebuild with the table by the second
+digest (``scripts/view_digest.py``), and ``make
+compact-views-digest-bad`` shows the comparison failing on a netlist
+with one cell changed; ``make signoff`` runs both. The views check passes on the 2.0
 views. The Liberty models have the same 676 pins, setup and hold arcs
 and clocked outputs as 1.0's, their ``area`` attribute is
 9,942 um2, and the footprint is the LEF's 162.000 x 101.520 um.
