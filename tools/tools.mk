@@ -45,3 +45,24 @@ eco1-eq: $(ECO1_SYNTH_DIR)/bmrx.v
 	EQ_WORK=build/eco1/eq $(EQCHECK) $(ECO1_SYNTH_DIR)/bmrx.v $(ECO1_SYNTH_DIR)/stages $(NUM_WINDOWS) $(ECO1_RTL_FILES) \
 		> build/eco1/eq/run.log 2>&1 || { tail -20 build/eco1/eq/run.log; exit 1; }
 	grep -h Verdict build/eco1/eq/run.log
+
+# release 3.0: the grade's sources synthesized with their own script (clk_core at 800 ps), and proved
+# equal to them
+FAST_SYNTH_DIR := build/fast/synth
+FAST_RTL_FILES = $(sort $(wildcard build/fast/src/rtl/*.sv))
+
+$(FAST_SYNTH_DIR)/bmrx.v: $(call stamp,fast_synth,tools/synth_fast.tcl constraints/bmrx_func.sdc constraints/bmrx_fast_func.sdc $(RTL_FILES) eco/rtl.patch $(wildcard fast/*.patch),$(NUM_WINDOWS)) build/fast/src/design.json build/fast/constraints/bmrx_func.sdc
+	mkdir -p $(FAST_SYNTH_DIR)
+	rm -rf $(FAST_SYNTH_DIR)/bmrx.v $(FAST_SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(FAST_SYNTH_DIR)/run.json tools/synth_fast.tcl $(NUM_WINDOWS) $(FAST_SYNTH_DIR) $(FAST_SYNTH_DIR)/stages \
+		build/fast/constraints/bmrx_func.sdc $(FAST_RTL_FILES) > $(FAST_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(FAST_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(FAST_SYNTH_DIR)/synth.log
+
+.PHONY: fast-synth fast-eq
+fast-synth: $(FAST_SYNTH_DIR)/bmrx.v
+fast-eq: $(FAST_SYNTH_DIR)/bmrx.v
+	mkdir -p build/fast/eq
+	EQ_WORK=build/fast/eq $(EQCHECK) $(FAST_SYNTH_DIR)/bmrx.v $(FAST_SYNTH_DIR)/stages $(NUM_WINDOWS) $(FAST_RTL_FILES) \
+		> build/fast/eq/run.log 2>&1 || { tail -20 build/fast/eq/run.log; exit 1; }
+	grep -h Verdict build/fast/eq/run.log
