@@ -37,6 +37,7 @@ include tools/sim.mk
 include Makefile.eco
 include Makefile.compact
 include Makefile.feed
+include Makefile.fast
 
 cases:
 	python3 model/gen_cases.py

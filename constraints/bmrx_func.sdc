@@ -1,7 +1,11 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
+# clk_core's period is core_period when a grade's constraints set it first, and 888.9 ps otherwise
+if {![info exists core_period]} {
+  set core_period 888.9
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_sched -period 4000 [get_ports clk_sched]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -71,16 +75,16 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # clk_core and clk_sched are asynchronous and meet only in the descriptor FIFO's Gray pointers and in
 # synchronizers, so their paths are bounded to one core period instead of being timed between unrelated edges
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk_core] -to [get_clocks clk_sched]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk_sched] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_sched]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_sched] -to [get_clocks clk_core]
 # hold has no meaning between asynchronous clocks, the synchronizers take care of it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sched]
 set_false_path -hold -from [get_clocks clk_sched] -to [get_clocks clk_core]
 
 # clk_core and pclk are asynchronous and meet only in the APB request and acknowledge toggles, their held
 # data and synchronizers, so their paths are bounded to one core period
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
 # hold has no meaning between asynchronous clocks, the synchronizers take care of it
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
@@ -89,6 +93,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set resets [get_ports {rst_core_n rst_sched_n rst_apb_n}]
 # the reset inputs have no clock and enter two-flop synchronizers in every domain that they reach,
 # so they are bounded to one core period
-set_max_delay -ignore_clock_latency 888.9 -from $resets
+set_max_delay -ignore_clock_latency $core_period -from $resets
 # the synchronizers make hold at the reset inputs meaningless
 set_false_path -hold -from $resets
