@@ -38,6 +38,7 @@ include Makefile.eco
 include Makefile.compact
 include Makefile.feed
 include Makefile.fast
+include Makefile.compare
 
 cases:
 	python3 model/gen_cases.py
@@ -79,14 +80,14 @@ eq-placed: check-placed
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/bmrx.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the 1.0 and 1.1 benches run side by side, each sign-off run with THREADS threads
+# the 1.0, 1.1 and 3.0 benches run side by side, each sign-off run with THREADS threads; the compact
+# placement and the RTL comparison of 3.0 run in make signoff only, to keep CI within its 20 minutes
 ci:
-	$(MAKE) -j2 bench-signoff bench-signoff-eco1
+	$(MAKE) -j3 bench-signoff bench-signoff-eco1 bench-signoff-fast
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
 	$(MAKE) check-placed-bad
-	$(MAKE) compact-place compact-floorplan compact-floorplan-bad
 	$(MAKE) scan
 	$(MAKE) bench-long bench-long-bad eco1-bench-long
 	$(MAKE) eq-placed
