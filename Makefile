@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
   if [ ! -f $$f ] || [ "$$(cat $$f)" != "$$h" ]; then echo $$h > $$f; fi; \
   echo $$f)
 
-.PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-eco1 release clean
+.PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-base signoff-eco1 release clean
 
 all: place
 
@@ -94,15 +94,20 @@ ci:
 	$(MAKE) early
 
 # the whole sign-off, outside CI: every stage from the sources to GDS, the
-# sign-off command and the project's own checks; a failure is the next work
+# sign-off command and the project's own checks, for all four releases; a failure is the next work
 signoff:
+	$(MAKE) signoff-base
+	$(MAKE) signoff-eco1
+	$(MAKE) signoff-compact
+	$(MAKE) signoff-fast
+
+# release 1.0
+signoff-base:
 	$(MAKE) route
 	$(MAKE) views
 	$(MAKE) check-floorplan scan scan-routed xprop xprop-bad check-views check-views-bad bench-long bench-long-bad
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
-	$(MAKE) signoff-eco1
-	$(MAKE) signoff-compact
 
 # release 1.1: ECO 1 on the routed 1.0 database, its views and own checks, and its own sign-off
 signoff-eco1:
@@ -117,8 +122,43 @@ signoff-eco1:
 # own, with the checks that give the recorded figures
 record_checks := bench,size,placement,routing,power,slack,constrained,exceptions
 
+# the routed DEFs of the releases against their digests, and the comparison on a list with one digest changed
+.PHONY: defs-check defs-check-bad
+defs-check:
+	sha256sum --check --strict runs/routed_defs.sha256
+
+defs-check-bad:
+	mkdir -p $(BUILD)/defs_bad
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' runs/routed_defs.sha256 \
+	  > $(BUILD)/defs_bad/routed_defs.sha256
+	! cmp -s runs/routed_defs.sha256 $(BUILD)/defs_bad/routed_defs.sha256
+	if sha256sum --check --strict $(BUILD)/defs_bad/routed_defs.sha256 > $(BUILD)/defs_bad/check.log 2>&1; then \
+	  echo "defs-check-bad: the comparison passed a changed digest"; exit 1; fi
+	grep ': FAILED$$' $(BUILD)/defs_bad/check.log
+	@echo "defs-check-bad: the comparison fails on a changed digest, as it must"
+
+# What the four releases share is built first, one step at a time; then each release's layout, views,
+# checks and sign-off run as a process of its own on its own cores, and the records after them
+release_log = $(BUILD)/release
+release_cpus_base := VIEW_CPUS=0-3
+release_cpus_eco1 := LAYOUT_CPUS=4-7 VIEW_CPUS=4-7
+release_cpus_compact := COMPACT_CPUS=8-11 VIEW_CPUS=8-11
+release_cpus_fast := FAST_CPUS=11-14 VIEW_CPUS=11-14
+
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) -j1 route views eco1-src eco1-synth fast-src fast-sdc fast-synth
+	mkdir -p $(release_log)
+	failed=""; \
+	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
+	$(MAKE) -j1 signoff-eco1 SIGNOFF_FLAGS=--release $(release_cpus_eco1) > $(release_log)/eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) -j1 signoff-compact SIGNOFF_FLAGS=--release $(release_cpus_compact) > $(release_log)/compact.log 2>&1 & compact=$$!; \
+	$(MAKE) -j1 signoff-fast SIGNOFF_FLAGS=--release $(release_cpus_fast) > $(release_log)/fast.log 2>&1 & fast=$$!; \
+	wait $$base || failed="$$failed base"; wait $$eco1 || failed="$$failed eco1"; \
+	wait $$compact || failed="$$failed compact"; wait $$fast || failed="$$failed fast"; \
+	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
+	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
 	signoff run signoff/bmrx.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record
 	signoff run signoff/bmrx_eco1.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_eco1
 	signoff run signoff/bmrx_compact.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_compact
+	signoff run signoff/bmrx_fast.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_fast
+	$(MAKE) defs-check defs-check-bad

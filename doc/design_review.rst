@@ -393,4 +393,77 @@ Figures are from the trial run r14 and the first full pass r15
        views/2.0/bmrx_built_views.sha256 give their digests at 2.0, with
        make compact-views-digest to compare a rebuild.
      - The tree of views/2.0; make compact-views-digest on the rebuild of
-       run r17 and its bad input (a changed netlist fails)
+       run r20 (GDS, netlist and SPEF equal to 2.0 with the write time set
+       aside) and its bad input (a changed netlist fails)
+
+Faster grade (release 3.0)
+--------------------------
+
+The plan of release 3.0 (plan, section "Faster grade and release 3.0")
+was reviewed in the same way before the grade was built. Figures are
+from the runs named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The sign-off command runs the bench with the first clock's period.
+       The 1.1 bench groups its timed clearing reads as the number of
+       clk_core cycles nearest to 4 pclk periods, and stops unless that
+       many cycles exceed 40 ns by 0 to 10 ps. At 0.8889 ns that is 45
+       cycles, 0.5 ps over. At exactly 0.800 ns, 50.5 rounds to 51, so
+       every counters_rc run would stop with a bench error.
+     - serious
+     - The grade's design file gives clk_core 0.80001 ns, 10 fs above
+       800 ps, while its constraints time 800 ps, and the period goal
+       bounds the design file's period at 0.80001 ns. A fallback period
+       must lie just above 40/N ns (0.81633 or 0.83334 ns).
+     - The bench, gatesim and mutant checks of bmrx_fast (runs r20 and
+       r22) and CI's bench on the 3.0 sources pass, the counters_rc runs
+       included.
+   * - F-2
+     - Every configuration includes the locked limits, which give the
+       macros 3.0 and 1.0 mW at 1.125 GHz, and included files can't
+       override each other, so a configuration with the macro power
+       scaled to 1.25 GHz could not be written.
+     - serious
+     - The grade has locked limits of its own,
+       ``signoff/bmrx_fast.limits.toml``, those of bmrx with the macro
+       power at 3.34 and 1.12 mW and nothing else changed, and bmrx_fast
+       includes them.
+     - The IR check of bmrx_fast (VSS 2.82% at run r20, under 3%).
+   * - F-3
+     - The worst path needs 64 ps at 800 ps, not about 90, and its cells
+       are SLVT already, so the Vt swap gains almost nothing there.
+     - minor
+     - The plan gives the budget with its terms and leaves the gain on
+       the energy sums to synthesis and the RTL.
+     - Run r17 (724.0 ps allowed against 788.0 ps), run r18 (the window
+       energies through a prefix-tree subtractor), run r19 (placement).
+   * - F-4
+     - 1.1 and 2.0 carried a setup goal of +20 ps at SS, and 3.0 gave
+       none and no reason.
+     - minor
+     - The plan says why: 2.0's goal kept the compact copy no worse than
+       1.0 for the same top, while the grade's margin is the
+       specification's uncertainty held at 1.0's 26.7 ps, 2.7 ps above
+       3% of 800 ps. The integration notes give the figure.
+     - The goals of bmrx_fast; the integration notes, section
+       Release 3.0.
+   * - F-5
+     - CI had 166 s to spare at 2.0 on four cores, so a third bench build
+       and the RTL comparison would not fit. The crossings' bounds of one
+       period shrink to 800 ps, and the APB crossing through ECO 1's cells
+       starts near -11 ps.
+     - minor
+     - CI runs the 1.1 bench on the 3.0 sources beside the other two, and
+       the compact placement and the RTL comparison move to make signoff.
+       The crossing's bound is among the paths of the 800 ps record.
+     - CI time in the README; run r17 (APB crossing -11.2 ps on the 1.1
+       layout), and the bound met on the 3.0 layout (run r20).

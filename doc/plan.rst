@@ -712,3 +712,136 @@ bmrx_compact: die area at most 16,500 um2, setup at SS at least +20 ps
 and hold at FF at least +9 ps in both modes, as the top was told at 1.1
 (design review, row C-4). Every target of the specification holds
 unchanged.
+
+Faster grade and release 3.0
+----------------------------
+
+A derivative of the DSP samples each component at 10 GSa/s, so with 8
+samples per cycle bmrx runs clk_core at 1.25 GHz (800 ps). Release 3.0
+is that grade: the 1.1 function, cycle for cycle, in 1.0's die, pins and
+pin order, so that a top floorplanned for 1.0 or 1.1 takes it with new
+timing views and no new floorplan. Releases 1.0, 1.1 and 2.0 stay as
+they are and keep rebuilding byte for byte.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+The sources of 3.0 are the 1.1 sources (``make eco1-src``) with the
+grade's patches in ``fast/`` applied after them, in a copy
+(``build/fast/src``). rtl/, tb/ and the patches of ECO 1 stay as
+released, and the 1.1 testbench judges 3.0 unchanged. Each patch begins
+with the report that calls for it.
+
+.. list-table:: Patches of the grade
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Called for by
+   * - ``fast/design.patch``
+     - clk_core 0.80001 ns in the design file
+     - the 1.1 bench's timed clearing reads (design review, row F-1)
+   * - ``fast/det_energy.patch``
+     - window energies of the detector through a parallel-prefix
+       subtractor (``bmrx_subtract``), with the history select after it
+     - run r18, synthesis at 800 ps
+
+No register was added or moved, and every register keeps its
+next-state function, which ``make fast-rtl-eq`` proves register by
+register against the 1.1 RTL. ``make fast-compare`` runs the two RTL
+trees side by side on random traffic and compares every output in every
+cycle. REVISION reads 0x00000101, because REVISION names the function
+and the top's part number names the grade. Latencies, D_MIN and every
+outcome are those of 1.1.
+
+Budget at 800 ps
+~~~~~~~~~~~~~~~~
+
+The constraints of the grade (``constraints/bmrx_fast_func.sdc``) set
+clk_core's period to 800 ps and read the shared constraints, whose
+period comes from one variable, so the constraints and views of 1.0 are
+unchanged. The setup uncertainty stays at the specification's 26.7 ps,
+2.7 ps more than 3% of 800 ps, and hold uncertainty (8 ps), the 5% OCV
+derates and the port budgets in ns are unchanged. The crossings' bounds
+of one core period become 800 ps.
+
+On the routed 1.1 layout the worst path of clk_core (run r17) has
+
+.. list-table:: Budget of the worst 1.1 path at 800 ps (SS)
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - period
+     - 800.0
+   * - capture clock arrival, late
+     - +239.1
+   * - launch clock arrival, late
+     - -289.2
+   * - pessimism removal of the common clock path
+     - +31.3
+   * - setup of the capturing flop
+     - -30.6
+   * - setup uncertainty
+     - -26.7
+   * - left for the data path
+     - 724.0
+
+against 788.0 ps of data path, a ripple chain whose cells are SLVT
+already. Every endpoint with less than 89 ps of slack at 888.9 ps fails
+at 800 ps: 749 endpoints in six units and the APB crossing's bound,
+by up to 64.2 ps. The east output keeps 3.3 ps and the west input 9.4
+ps, the gate enables 86.2 ps and the macro paths at least 20.2 ps.
+
+Order of fixes
+~~~~~~~~~~~~~~
+
+Fixes were taken in the order that costs the release least, each read
+from its report:
+
+#. Synthesis with the grade's own target (``tools/synth_fast.tcl``,
+   the 1.0 script at 800 ps). At 800 ps it built no faster adder for the
+   window energies, because their select entered the carry chain at its
+   foot (run r18).
+#. RTL that keeps every register and its next-state function: the
+   window energies through a prefix-tree subtractor with the select
+   after it. The estimate then met the window energies and missed only
+   at the east output registers.
+#. Layout, with 1.0's stages and settings. The first placement and
+   global route (run r19) were within reach of 1.0's own figures at the
+   same stage, so the grade kept 1.0's settings. The one setting of its
+   own (``flow/fast_settings.tcl``) is the hold margin of the ECO on the
+   routed database, 12 ps, since the first full pass (run r20) left the
+   slot descriptor inputs 7.2 ps of hold at FF against the 9 ps goal.
+
+Registers were not added or moved, so no latency had to be taken back.
+
+Floorplan, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline (169.776 x 108.000 um), pins, regions, macro arrangement,
+power grid and supply feed are 1.0's, and the clock tree is built again
+with 1.0's structure and targets. The grade's netlist places at 58%
+(1.0: 57.3%), inside 1.0's band of 53 to 63% and under its 65% region
+cap, so the band and cap of 1.0 apply.
+
+Power rises with the clock. The macros' power in the specification's
+limits was set for 1.125 GHz, so the grade has locked limits of its own
+(``signoff/bmrx_fast.limits.toml``) with the macro power scaled by
+1.25/1.125 (3.34 and 1.12 mW) and nothing else changed. IR is judged
+with that power at 1.0's feed, against 3% per rail.
+
+Sign-off of 3.0
+~~~~~~~~~~~~~~~
+
+The sign-off configuration bmrx_fast includes those limits and judges
+the 3.0 sources with the 1.1 bench, the grade's netlist and layout, both
+modes at SS, TT and FF, IR, DRC, LVS and the views in ``views/3.0``.
+[frozen] against the 1.0 routed DEF keeps the ports, pins, pin order and
+outline. The goals are the design file's period (at most 0.80001 ns) and
+hold at FF of at least +9 ps in both modes, as the top was told at 1.1.
+Setup must be met at every corner in both modes and has no goal beyond
+that: 2.0's +20 ps goal kept the compact copy no worse than 1.0 for the
+same top, while the grade's margin is the specification's uncertainty
+held at 1.0's 26.7 ps, and the integration notes give the top its
+figure (design review, row F-4).

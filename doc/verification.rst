@@ -711,3 +711,70 @@ with its own settings and parasitics:
        compact configurations hold the feed of the compact grid
      - ``make feed-points-bad``: a grid without M9 straps, and the compact
        plan without leaving out the east VSS pad
+
+Checks of release 3.0
+---------------------
+
+Release 3.0 has the 1.1 sources with the grade's patches (``fast/``),
+so the function is judged by the 1.1 bench unchanged, with clk_core at
+the design file's 0.80001 ns, and by a comparison with the 1.1 RTL.
+``make fast-sim`` runs the reset check and the long run on the 3.0
+sources into ``build/fast/sim``. The layout checks run on the 3.0
+layout with 1.0's band and cap and the parasitics of bmrx_fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Bad input
+   * - ``make fast-compare``
+     - the lockstep testbench (``tests/lockstep``): the 3.0 and 1.1 RTL
+       side by side on random bursts, slot descriptors, APB accesses to
+       every register (REPLAY_DELAY over D_MIN to 250 during traffic,
+       COUNTERS and clearing reads) and each reset alone at random times,
+       every output compared in every cycle of each clock, three seeds of
+       800 us; a run with no east-port burst, APB access or reset of any
+       kind fails
+     - ``make fast-compare-bad``: a 3.0 copy whose output stage inverts
+       eq_data bit 0 on the end word of a burst from an odd source
+   * - ``make fast-rtl-eq``
+     - the 3.0 RTL proved equal to the 1.1 RTL register by register, with
+       the macros and clock cells cut at their pins; a register that
+       changes clock or edge fails
+     - ``make fast-rtl-eq-bad``: the same changed copy, which must leave
+       the output register unproven
+   * - ``make fast-eq``
+     - the grade's netlist proved equal to the 3.0 RTL
+     - none, as for ``make eq``: the verdict is the equivalence tool's, and
+       only its exit 0 passes
+   * - ``make fast-sim``
+     - the four-state reset check and the long burst-count run on the 3.0
+       sources at 0.80001 ns
+     - the short reset pulse, the gates without their reset term and the
+       BURSTS[15] mutant, as at 1.0
+   * - ``make fast-floorplan``
+     - the floorplan check with 1.0's band (53% to 63%) and cap (65%)
+     - ``make fast-floorplan-bad``: 2,400 buffers added to the detect
+       region, which must fail on both
+   * - ``make fast-scan``
+     - chains and shift on the stitched and on the routed netlist
+     - the broken chain of ``make scan-bad``
+   * - ``make fast-views``
+     - the views check on the 3.0 views
+     - the fast model with slow delays, and a LEF pin off its edge
+   * - ``make fast-checks``
+     - clock report, power ratio and SLVT share on the sign-off SPEFs of
+       bmrx_fast, the clock report timed at 800 ps
+     - ``make fast-checks-bad``, as for 1.0, the stale SPEF included
+   * - ``make defs-check``
+     - the routed DEFs of 1.0, 1.1 and 2.0 against their digests in
+       ``runs/routed_defs.sha256``
+     - ``make defs-check-bad``: the list with one digest changed
+
+The lockstep testbench leaves out counter saturation, the timer's wrap,
+resets shorter than their minimum or overlapping, and scan mode. It
+compares from the power-up reset on, so a register that no reset clears
+is compared only as X against X until its first write. The proof
+matches registers by name and so covers 3.0 only while no register is
+added or moved, which holds for the grade's patches.

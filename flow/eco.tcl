@@ -12,9 +12,11 @@ write_verilog -remove_cells $finish_fill_cells $results_dir/7_eco.v
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_layout_timing "eco: before"
 
-# the ends that still fail setup at the slow corner or hold at the fast one, and broken limits
+# the ends that still fail setup at the slow corner or hold at the fast one in either mode, within the
+# ECO's hold margin, and broken limits
 set setup_failing [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-set hold_failing [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set hold_failing [llength [find_timing_paths -path_delay min -scenes {fast shift_fast} -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $eco_hold_margin]]
 set limits_broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $setup_failing setup ends, $hold_failing hold ends, $limits_broken slew and capacitance violations"
 

@@ -48,7 +48,7 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-proc path_class {start end start_clock end_clock} {
+proc path_class {start end start_pin end_pin start_clock end_clock} {
   set start_port [expr {[string first / $start] < 0}]
   set end_port [expr {[string first / $end] < 0}]
   if {$start_port && [string match rst_* $start]} {
@@ -63,8 +63,9 @@ proc path_class {start end start_clock end_clock} {
   if {$start_port} {
     return [expr {[string match conv_* $start] ? "west input" : "north input"}]
   }
-  set end_cell [get_property [get_cells -of_objects [get_pins $end]] ref_name]
-  set start_cell [get_property [get_cells -of_objects [get_pins $start]] ref_name]
+  # the pin objects, since names with brackets would be read as patterns
+  set end_cell [get_property [get_cells -of_objects $end_pin] ref_name]
+  set start_cell [get_property [get_cells -of_objects $start_pin] ref_name]
   if {[string match ICG* $end_cell]} {
     return "gate enable"
   }
@@ -97,13 +98,15 @@ set classes [dict create]
 set entries {}
 foreach path $paths {
   set slack [get_property $path slack]
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
+  set start_pin [get_property $path startpoint]
+  set end_pin [get_property $path endpoint]
+  set start [get_full_name $start_pin]
+  set end [get_full_name $end_pin]
   set start_clock [get_property $path startpoint_clock]
   set end_clock [get_property $path endpoint_clock]
   set start_clock [expr {$start_clock in {"" NULL} ? "" : [get_full_name $start_clock]}]
   set end_clock [expr {$end_clock in {"" NULL} ? "" : [get_full_name $end_clock]}]
-  set class [path_class $start $end $start_clock $end_clock]
+  set class [path_class $start $end $start_pin $end_pin $start_clock $end_clock]
   if {![dict exists $classes $class]} {
     dict set classes $class [list 0 0 $slack 0.0]
   }
@@ -115,10 +118,10 @@ foreach path $paths {
   }
   set key [list $class [unit_of $start $end]]
   if {![dict exists $rows $key]} {
-    dict set rows $key [list 0 $slack 0.0]
+    dict set rows $key [list 0 $slack 0.0 "$start -> $end"]
   }
-  lassign [dict get $rows $key] count worst total
-  dict set rows $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}]]
+  lassign [dict get $rows $key] count worst total first
+  dict set rows $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + min($slack, 0.0)}] $first]
   lappend entries [list $slack $class $start $end]
 }
 if {[llength $paths] == 0} {
@@ -139,14 +142,35 @@ foreach row $sorted {
   lassign [lindex $row 2] count failing worst total
   puts $out [format "%-34s %9d %7d %9.1f %11.1f" [lindex $row 0] $count $failing $worst $total]
 }
+# a macro's read data is seldom any endpoint's worst path, so the macro paths are timed apart
+puts $out ""
+puts $out "macro paths:"
+foreach master {fakeregfile_128x64 fakeram_256x64} {
+  set macros [get_cells -quiet -filter "ref_name == $master"]
+  if {[llength $macros] == 0} {
+    error "timing classes: no $master in the layout"
+  }
+  set outputs [get_pins -of_objects $macros -filter "direction == output"]
+  set inputs [get_pins -of_objects $macros -filter "direction == input"]
+  # each search frees the paths of the one before, so a path is read before the next search
+  foreach {label option pins} [list from -from $outputs into -to $inputs] {
+    set paths [find_timing_paths -path_delay max $option $pins -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "timing classes: no timed path $label $master"
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%-6s %-20s %2d macros, worst %7.1f ps  %s -> %s" $label $master [llength $macros] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 puts $out ""
 puts $out "endpoints below $slack_limit ps by class and unit:"
 puts $out [format "%-34s %-22s %7s %9s %11s" class unit count "worst ps" "TNS ps"]
 set sorted [lsort -real -index 1 [lmap {key value} $rows {list $key [lindex $value 1] $value}]]
 foreach row $sorted {
   lassign [lindex $row 0] class unit
-  lassign [lindex $row 2] count worst total
-  puts $out [format "%-34s %-22s %7d %9.1f %11.1f" $class $unit $count $worst $total]
+  lassign [lindex $row 2] count worst total first
+  puts $out [format "%-34s %-22s %7d %9.1f %11.1f  %s" $class $unit $count $worst $total $first]
 }
 puts $out ""
 puts $out "worst $path_count endpoints:"
@@ -155,7 +179,7 @@ foreach entry [lrange $entries 0 [expr {$path_count - 1}]] {
   puts $out [format "%9.1f  %-26s %s -> %s" $slack $class $start $end]
 }
 close $out
-report_checks -path_delay max -digits 1 -fields {fanout cap slew} > $::env(TIMING_REPORT).path
+report_checks -path_delay max -format full_clock_expanded -digits 1 -fields {fanout cap slew} > $::env(TIMING_REPORT).path
 exec cat $::env(TIMING_REPORT).path >> $::env(TIMING_REPORT)
 file delete $::env(TIMING_REPORT).path
 puts "timing classes: [llength $entries] endpoints below $slack_limit ps, worst [expr {[llength $entries] ? [format %.1f [lindex $entries 0 0]] : {none}}] ps"
