@@ -80,10 +80,11 @@ eq-placed: check-placed
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/bmrx.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the 1.0, 1.1 and 3.0 benches run side by side, each sign-off run with THREADS threads; the compact
-# placement and the RTL comparison of 3.0 run in make signoff only, to keep CI within its 20 minutes
+# the 1.0 bench and the 1.1 bench on the 3.0 sources run side by side, each sign-off run with THREADS
+# threads; the 1.1 bench on the 1.1 sources, the compact placement and the RTL comparison of 3.0 run in
+# make signoff only, to keep CI within its 20 minutes
 ci:
-	$(MAKE) -j3 bench-signoff bench-signoff-eco1 bench-signoff-fast
+	$(MAKE) -j2 bench-signoff bench-signoff-fast
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-placed
