@@ -37,6 +37,9 @@ if [ -n "$to_ns" ]; then
   window=(+power_vcd="$workdir/$name.vcd" +power_from_ns="$from_ns" +power_to_ns="$to_ns")
 fi
 
+# plusargs for the bench from POWER_BENCH_ARGS, such as a grade's clk_core period
+read -r -a bench_args <<< "${POWER_BENCH_ARGS:-}"
+
 # the bench reads its cases relative to the project root
-poppy sim -f "$workdir/files.f" --top power_tb -nospecify --threads 2 +test=workload "${window[@]}" \
+poppy sim -f "$workdir/files.f" --top power_tb -nospecify --threads 2 +test=workload "${bench_args[@]}" "${window[@]}" \
   > "$workdir/$name.log" 2>&1
