@@ -53,6 +53,217 @@ from the sign-off run r12 of the ECO layout and the release run of 1.1
 (run record r13); it is the figure that covers faster wires at the top
 (see below). Setup at SS is +24.7 ps in func, as at 1.0.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.1 function at clk_core 1.25 GHz (800 ps), for a
+derivative of the DSP with 10 GSa/s converters (plan, section "Faster
+grade and release 3.0"). It is a third hard macro with 1.0's outline,
+LEF, pins and pin order, so a top floorplanned for 1.0 or 1.1 places it
+in the same spot and needs only the new timing views. The figures below
+are from the sign-off of bmrx_fast in run r21 and the release run r22.
+
+What 3.0 keeps
+~~~~~~~~~~~~~~
+
+The die (169.776 x 108.000 um), the LEF abstract (``views/3.0/bmrx.lef``
+equals ``views/bmrx.lef`` but for its note line), the pin positions and
+order, the supply pins and feed of section Supply, the orientations and
+placement grid of section Outline and pins, the resets, and the eight
+scan chains with their ports, clock domains, lengths and polarity are
+those of 1.0. The sign-off of 3.0 holds ports, pins, pin order and
+outline equal to the routed 1.0 database (frozen, 0 changes). The
+function, the register map, every latency (LAT 7 cycles), D_MIN and
+REVISION (reads 0x00000101) are those of 1.1, as the interface
+specification states, so software treats a 3.0 block as a 1.1 block.
+The netlist, the placement, the clock trees and the order of the flops
+along each scan chain are new, so test patterns come from the 3.0
+scan-inserted netlist.
+
+What the top must do again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top runs clk_core at 800 ps and times 3.0 with its own Liberty
+models (``views/3.0``, func at SS, TT and FF, shift at SS and FF) and
+SDC. The block's setup margin at SS is the specification's clk_core
+uncertainty of 26.7 ps, which is 3.3% of 800 ps (2.7 ps more than 3%),
+plus the slack of +17.4 ps that sign-off measured inside the block.
+clk_sched, pclk and scan_clk keep their periods.
+
+.. list-table:: Mean clock arrival at the registers of 3.0 (ps), run r21
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+     - SS at 1.0
+   * - clk_core
+     - func
+     - 261.5
+     - 191.7
+     - 152.9
+     - 265.3
+   * - clk_sched
+     - func
+     - 256.9
+     - 185.3
+     - 144.1
+     - 255.6
+   * - pclk
+     - func
+     - 286.7
+     - 209.1
+     - 163.4
+     - 287.4
+   * - scan_clk
+     - shift
+     - 290.7
+     - 213.0
+     - 169.6
+     - 294.8
+
+The clock report of 3.0 (``views/3.0/bmrx_clock_report.txt``) gives the
+latencies at SS with the 5% OCV derate. clk_core reaches the tap point
+of its trunk at 67.0 ps late and 54.1 ps early, and the four regional
+gates at 67.6 to 68.0 ps late.
+
+.. list-table:: Latency by clock and region of 3.0 at SS with OCV (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Region
+     - Sinks
+     - Earliest early
+     - Earliest late
+     - Latest late
+     - Latest late at 1.0
+   * - clk_core
+     - detect
+     - 6,901
+     - 229.7
+     - 279.9
+     - 286.8
+     - 290.7
+   * - clk_core
+     - replay (with the eight replay macros)
+     - 575
+     - 233.6
+     - 279.6
+     - 296.2
+     - 299.1
+   * - clk_core
+     - gain
+     - 1,554
+     - 249.1
+     - 296.5
+     - 300.8
+     - 307.5
+   * - clk_core
+     - output
+     - 272
+     - 244.7
+     - 288.2
+     - 289.9
+     - 297.2
+   * - clk_core
+     - ungated (with the cache macro)
+     - 658
+     - 242.1
+     - 285.2
+     - 293.5
+     - 296.6
+   * - clk_sched
+     - all
+     - 145
+     - 238.3
+     - 274.2
+     - 275.7
+     - 274.2
+   * - pclk
+     - all
+     - 90
+     - 266.7
+     - 305.6
+     - 306.9
+     - 307.5
+
+Over the whole clk_core domain the insertion delay is at most 300.8 ps
+(limit 350) and the skew 71.0 ps (limit 80), and the worst gate enable
+keeps +106.7 ps (u_cg_replay).
+
+The port budgets keep their values in ns (section Port timing), so the
+block's part of each clk_core port path shrinks by the 88.9 ps that the
+period loses: the converter's 320 ps input delay leaves about 453 ps
+after the uncertainty, and the equalizer's 400 ps output delay about
+373 ps. The reference registers were chosen again on the new tree:
+
+.. list-table:: Reference registers of the port budgets of 3.0
+   :header-rows: 1
+
+   * - Clock
+     - Budget
+     - Reference register
+   * - clk_core
+     - 320 ps in, 400 ps out
+     - ``u_back/u_replay/read_data[109]``
+   * - clk_sched
+     - 1.8 ns each way
+     - ``u_fifo/entries[2][1]``
+   * - pclk
+     - 4.5 ns each way
+     - ``u_apb/held_word[2]``
+   * - scan_clk (shift)
+     - 3.0 ns each way
+     - ``u_back/u_replay/read_data[163]``
+
+The resets and the crossings between clk_core and the other clocks are
+bounded to one core period, now 800 ps.
+
+.. list-table:: Worst slack of 3.0 against 1.1
+   :header-rows: 1
+
+   * - Check
+     - 1.1 at 888.9 ps (run r12)
+     - 3.0 at 800 ps (run r21)
+   * - setup at SS, func
+     - +24.7 ps
+     - +17.4 ps
+   * - setup at SS, shift
+     - +5,175 ps
+     - +5,247.8 ps
+   * - hold at FF, func and shift
+     - +9.659 ps
+     - +11.003 ps
+
+Hold at FF is +11.0 ps in both modes, above the +9 ps that the top was
+told at 1.1. The kit has one RC corner, so as before this margin is
+what covers faster wires at the top (section Views).
+
+Power and supply of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block draws 91.5 mW on the sign-off workload at 800 ps (1.0: 82.5
+mW at 888.9 ps), with the macros' power scaled by 1.25/1.125 in the
+grade's own limits (3.34 mW for each register file, 1.12 mW for the
+cache). Fed at the bumps of section Supply, the static drop is 1.63% on
+VDD and 2.82% on VSS, under the specification's 3% per rail but with
+less room than at 1.0 (1.94% and 1.92%). The worst VSS spot is in the
+replay read registers at (88.7, 36.7) um. A top that feeds 3.0 with
+fewer bumps than section Supply gives is not covered by this figure.
+
+Views of 3.0
+~~~~~~~~~~~~
+
+``make fast-views`` builds the views of 3.0 from the grade's layout
+(``build/fast/pnr/7_eco``) into ``build/fast/views``, with the files and
+corners of section Views. ``make fast-views-commit`` copies the LEF,
+Liberty and SDC views and the clock report into ``views/3.0``, which
+bmrx_fast compares with the ones it rebuilds. The GDS, scan-inserted
+netlist and SPEF are built there and never committed. The SDC views time
+clk_core at 800 ps.
+
 Release 2.0
 -----------
 

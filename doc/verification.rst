@@ -755,7 +755,7 @@ layout with 1.0's band and cap and the parasitics of bmrx_fast:
        BURSTS[15] mutant, as at 1.0
    * - ``make fast-floorplan``
      - the floorplan check with 1.0's band (53% to 63%) and cap (65%)
-     - ``make fast-floorplan-bad``: 2,400 buffers added to the detect
+     - ``make fast-floorplan-bad``: 3,400 buffers added to the detect
        region, which must fail on both
    * - ``make fast-scan``
      - chains and shift on the stitched and on the routed netlist

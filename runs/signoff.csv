@@ -53,3 +53,21 @@ bmrx_eco1,setup_slack_ns,0.024706
 bmrx_eco1,synth_cells,39850
 bmrx_eco1,timed_endpoints,52882
 bmrx_eco1,wire_length_um,365718
+bmrx_fast,bench_idle_end_ns,1043.3
+bmrx_fast,bench_idle_start_ns,421.1
+bmrx_fast,bench_load_end_ns,2827.3
+bmrx_fast,bench_load_start_ns,1192.9
+bmrx_fast,bench_samples_per_cycle,8
+bmrx_fast,cell_area_um2,7125.99
+bmrx_fast,core_area_um2,17154.5
+bmrx_fast,die_area_um2,18335.8
+bmrx_fast,excepted_endpoints,722
+bmrx_fast,exceptions,13
+bmrx_fast,hold_slack_ns,0.011003
+bmrx_fast,max_delays_ns,0.8
+bmrx_fast,period_ns,0.8
+bmrx_fast,power_mw,91.5148
+bmrx_fast,setup_slack_ns,0.01738
+bmrx_fast,synth_cells,39453
+bmrx_fast,timed_endpoints,52882
+bmrx_fast,wire_length_um,362794
