@@ -141,6 +141,8 @@ defs-check-bad:
 # What the four releases share is built first, one step at a time; then each release's layout, views,
 # checks and sign-off run as a process of its own on its own cores, and the records after them
 release_log = $(BUILD)/release
+# the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
+RECORD_THREADS ?= 14
 release_cpus_base := VIEW_CPUS=0-3
 release_cpus_eco1 := LAYOUT_CPUS=4-7 VIEW_CPUS=4-7
 release_cpus_compact := COMPACT_CPUS=8-11 VIEW_CPUS=8-11
@@ -158,8 +160,7 @@ release:
 	wait $$compact || failed="$$failed compact"; wait $$fast || failed="$$failed fast"; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
 	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
-	signoff run signoff/bmrx.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record
-	signoff run signoff/bmrx_eco1.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_eco1
-	signoff run signoff/bmrx_compact.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_compact
-	signoff run signoff/bmrx_fast.toml --record --only $(record_checks) -j $(THREADS) --out $(BUILD)/signoff/record_fast
+	for config in bmrx bmrx_eco1 bmrx_compact bmrx_fast; do \
+	  signoff run signoff/$$config.toml --record --only $(record_checks) -j $(RECORD_THREADS) \
+	    --out $(BUILD)/signoff/record_$$config || exit 1; done
 	$(MAKE) defs-check defs-check-bad
