@@ -29,7 +29,7 @@ oldest sample).
      - in
      - 1
      -
-     - core clock, 1.125 GHz (888.9 ps)
+     - core clock, 1.125 GHz (888.9 ps); 1.25 GHz (800 ps) at release 3.0
    * - clk_sched
      - in
      - 1
@@ -434,7 +434,11 @@ releases apart by one read of REVISION: PSLVERR at 1.0, 0x00000101 at
 1.1. Every other register behaves at 1.1 exactly as at 1.0.
 Release 2.0 is the 1.1 function in a smaller outline, with the same
 registers, latencies and D_MIN, so it also reads 0x00000101 and software
-treats it as 1.1.
+treats it as 1.1. Release 3.0 is the 1.1 function with clk_core at 1.25
+GHz (800 ps). It has the registers, latencies (LAT 7 cycles) and D_MIN
+(104) of 1.1, cycle for cycle, and reads 0x00000101 too. Every time that
+this document gives in core cycles stays the same number of cycles at
+3.0 and is 10% shorter in ns.
 
 Counters
 --------

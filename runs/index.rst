@@ -161,3 +161,48 @@ corner.
      - 0
      - 0
      - 10,003, 10,016 and 10,082
+   * - r17
+     - 0cfd2d0 build, report of c30b80b (1.1 layout at 800 ps)
+     - the routed 1.1 layout timed at 800 ps on its sign-off SPEF, no new layout
+     - -64.2
+     - -21,550.1 (749 endpoints)
+     - not run
+     - n/a
+     - n/a
+     - 10,016 (1.1)
+   * - r18
+     - 2d232c3 (grade's synthesis)
+     - synthesis at 800 ps, three netlists
+     - -40 (estimate)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - 8,815
+   * - r19
+     - 2d232c3 (grade's trial)
+     - placement and global route of 3.0
+     - -6.7 (global routes, repaired)
+     - -11.8
+     - 0 (flow)
+     - 0 (2.3% of the die above the routing supply)
+     - not run
+     - 9,894 (57.7%)
+   * - r20
+     - 2d232c3 (first full pass of 3.0; rebuilds of 1.0, 1.1, 2.0)
+     - routed, GDS, views, bmrx_fast SIGNOFF FAIL (goals: hold; record: no row yet), 29 passed
+     - +17.4
+     - 0
+     - +7.2 func, +9.8 shift
+     - 0
+     - 0
+     - 10,169 (59%)
+   * - r21
+     - e07dd0f (hold ECO margin of 3.0)
+     - routed, GDS, views, the checks that the fix moves pass, record written, own checks
+     - +17.4
+     - 0
+     - +11.0 func and shift
+     - 0
+     - 0
+     - 10,169 (59%)
