@@ -643,3 +643,51 @@ reason are in the plan, section Supply feed of release 2.0.
 
 All three lie under the specification's 3% per rail, with the sign-off
 power of the workload (82.39 mW) in run r15.
+
+Floorplan of release 3.0
+------------------------
+
+Release 3.0 lays out the grade's netlist (39,453 cells) with 1.0's
+floorplan: outline, core, pins, macro arrangement, region rule, power
+grid and the band (53 to 63%) and cap (65%) of the floorplan check. The
+regions are sized by 1.0's rule from the cell area of each region's
+units, so their boxes follow the grade's netlist.
+
+.. list-table:: Regions of 3.0 at placement (run r19) against 1.0
+   :header-rows: 1
+
+   * - Region
+     - Area at 3.0 (um2)
+     - Density at 3.0
+     - Area at 1.0 (um2)
+     - Density at 1.0
+   * - detect
+     - 7,136.1
+     - 59.0%
+     - 7,048.4
+     - 58.7%
+   * - replay
+     - 1,922.5
+     - 20.0%
+     - 1,922.5
+     - 20.3%
+   * - control
+     - 1,784.7
+     - 39.2%
+     - 1,738.0
+     - 40.4%
+   * - gain
+     - 2,593.3
+     - 58.1%
+     - 2,727.6
+     - 55.2%
+   * - output
+     - 452.9
+     - 29.4%
+     - 452.9
+     - 29.7%
+
+Cells and macros fill 57.7% of the core at placement (1.0: 57.3%) and
+59% after the tree, repair and the hold ECO. The power grid and its M9
+straps are 1.0's, and the IR drop of 3.0 with the macro power scaled to
+1.25 GHz is in the integration notes, section Release 3.0.

@@ -62,6 +62,49 @@ left out the bench and placement checks that measure them; the release
 run r22 judges every check. The record run of bmrx_fast (``--record``
 with the record checks) wrote its rows into ``runs/signoff.csv``.
 
+Setup by class at 800 ps
+------------------------
+
+The setup report by class and unit (``make fast-timing``, the grade's
+constraints on the fixed layout and its sign-off SPEF at SS) against the
+same report on the routed 1.1 layout of run r17:
+
+.. list-table:: Worst setup slack by class at 800 ps, SS, func (ps)
+   :header-rows: 1
+
+   * - Class
+     - 1.1 layout (r17)
+     - 3.0 layout (r21)
+   * - register to register, clk_core
+     - -64.2 (745 failing)
+     - +17.4
+   * - east output
+     - +3.3
+     - +56.7
+   * - west input
+     - +9.4
+     - +60.3
+   * - gate enable
+     - +86.2
+     - +106.7
+   * - crossing bound, pclk to clk_core
+     - -11.2 (4 failing)
+     - +112.4
+   * - crossing bound, clk_sched to clk_core
+     - +31.0
+     - +123.3
+   * - into the macros
+     - +20.2
+     - +152.0
+   * - reset bound
+     - +512.5
+     - +537.0
+
+No endpoint of the 21,704 fails. Synthesis at the grade's target
+rebuilt the APB crossing's read terms and the prefix sums, which the
+1.1 netlist had built for 888.9 ps, and the port stages gained from
+repair against the 800 ps budgets.
+
 Own checks on the fixed layout
 ------------------------------
 
