@@ -100,10 +100,10 @@ same report on the routed 1.1 layout of run r17:
      - +512.5
      - +537.0
 
-No endpoint of the 21,704 fails. Synthesis at the grade's target
-rebuilt the APB crossing's read terms and the prefix sums, which the
-1.1 netlist had built for 888.9 ps, and the port stages gained from
-repair against the 800 ps budgets.
+No endpoint of the 21,704 fails. The APB crossing's read terms and
+the prefix sums were synthesized again at the grade's target, where the
+1.1 netlist had them built for 888.9 ps. The port paths also have more
+room than on the 1.1 layout; which stage gave it was not traced.
 
 Own checks on the fixed layout
 ------------------------------
