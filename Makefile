@@ -138,7 +138,8 @@ defs-check-bad:
 	grep ': FAILED$$' $(BUILD)/defs_bad/check.log
 	@echo "defs-check-bad: the comparison fails on a changed digest, as it must"
 
-# What the four releases share is built first, one step at a time; then each release's layout, views,
+# What the four releases share is built first, one step at a time (the ECO's routed DEF is the start
+# that 2.0's sign-off holds its ports against); then each release's layout, views,
 # checks and sign-off run as a process of its own on its own cores, and the records after them
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
@@ -149,7 +150,7 @@ release_cpus_compact := COMPACT_CPUS=8-11 VIEW_CPUS=8-11
 release_cpus_fast := FAST_CPUS=11-14 VIEW_CPUS=11-14
 
 release:
-	$(MAKE) -j1 route views eco1-src eco1-synth fast-src fast-sdc fast-synth
+	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth
 	mkdir -p $(release_log)
 	failed=""; \
 	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
