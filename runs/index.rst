@@ -206,3 +206,12 @@ corner.
      - 0
      - 0
      - 10,169 (59%)
+   * - r22
+     - 25db45e (release 3.0; ECO and 2.0 runs again from 609c65b)
+     - clean checkout to all four layouts and views, SIGNOFF PASS with --release for bmrx, bmrx_eco1, bmrx_compact and bmrx_fast, routed DEFs equal to their digests
+     - +24.7, +24.7, +21.5, +17.4
+     - 0
+     - +9.7, +9.7, +10.5, +11.0 func and shift
+     - 0
+     - 0
+     - 10,003, 10,016, 10,082 and 10,169
