@@ -392,11 +392,13 @@ def fnmatch(name, pattern):
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 REPEATERS = re.compile(r"^(BUF|INV|CKINV|HB)")
+TIE_CELLS = re.compile(r"^TIE(HI|LO)")
 
 
 def check_chains(design, flops, failures, notes):
     driver = {}
     si_net = {}
+    control_nets = defaultdict(dict)
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             if inst == "PIN" and re.fullmatch(r"scan_in\[\d+\]", pin):
@@ -405,12 +407,24 @@ def check_chains(design, flops, failures, notes):
                 driver[net] = (inst, pin)
             if inst in flops and pin == "SI":
                 si_net[inst] = net
+            if inst in flops and pin in ("CLK", "SE", "SI"):
+                control_nets[inst][pin] = net
     input_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             if pin == "A":
                 input_net[inst] = net
     components = design["components"]
+
+    # spare flops stay off the chains only while CLK, SE and SI are all on tie cells
+    def tied(net):
+        source = driver.get(net)
+        return source is not None and source[0] != "PIN" and TIE_CELLS.match(components[source[0]]["master"])
+    spares = {flop for flop, nets in control_nets.items() if all(tied(nets.get(pin)) for pin in ("CLK", "SE", "SI"))}
+    if spares:
+        notes.append("%d spare flops with CLK, SE and SI tied, exempt from the chains" % len(spares))
+        flops = flops - spares
+        si_net = {flop: net for flop, net in si_net.items() if flop not in spares}
 
     def origin(net):
         for _ in range(64):
