@@ -39,6 +39,7 @@ include Makefile.compact
 include Makefile.feed
 include Makefile.fast
 include Makefile.compare
+include Makefile.spare
 
 cases:
 	python3 model/gen_cases.py
@@ -101,6 +102,7 @@ signoff:
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-compact
 	$(MAKE) signoff-fast
+	$(MAKE) signoff-spare
 
 # release 1.0
 signoff-base:
@@ -138,30 +140,37 @@ defs-check-bad:
 	grep ': FAILED$$' $(BUILD)/defs_bad/check.log
 	@echo "defs-check-bad: the comparison fails on a changed digest, as it must"
 
-# What the four releases share is built first, one step at a time (the ECO's routed DEF is the start
-# that 2.0's sign-off holds its ports against); then each release's layout, views,
-# checks and sign-off run as a process of its own on its own cores, and the records after them
+# What the five releases share is built first, one step at a time (the ECO's routed DEF is the start
+# that 2.0's sign-off holds its ports against, and the 3.0 layout with its SPEF is the start of 3.1);
+# then each release's layout, views, checks and sign-off run as a process of its own on its own cores,
+# with three sign-off threads each, and the records after them
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
 RECORD_THREADS ?= 14
-release_cpus_base := VIEW_CPUS=0-3
-release_cpus_eco1 := LAYOUT_CPUS=4-7 VIEW_CPUS=4-7
-release_cpus_compact := COMPACT_CPUS=8-11 VIEW_CPUS=8-11
-release_cpus_fast := FAST_CPUS=11-14 VIEW_CPUS=11-14
+RELEASE_THREADS ?= 3
+release_cpus_base := VIEW_CPUS=0-2
+release_cpus_eco1 := LAYOUT_CPUS=3-5 VIEW_CPUS=3-5
+release_cpus_compact := COMPACT_CPUS=6-8 VIEW_CPUS=6-8
+release_cpus_fast := FAST_CPUS=9-11 VIEW_CPUS=9-11
+release_cpus_spare := SPARE_CPUS=12-14 VIEW_CPUS=12-14
+release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare
 
 release:
-	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth
+	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth fast
+	$(MAKE) -j1 $(FAST_DIR)/views/bmrx.spef $(fast_vars) $(fast_view_vars)
 	mkdir -p $(release_log)
 	failed=""; \
-	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
-	$(MAKE) -j1 signoff-eco1 SIGNOFF_FLAGS=--release $(release_cpus_eco1) > $(release_log)/eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) -j1 signoff-compact SIGNOFF_FLAGS=--release $(release_cpus_compact) > $(release_log)/compact.log 2>&1 & compact=$$!; \
-	$(MAKE) -j1 signoff-fast SIGNOFF_FLAGS=--release $(release_cpus_fast) > $(release_log)/fast.log 2>&1 & fast=$$!; \
+	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
+	$(MAKE) -j1 signoff-eco1 SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_eco1) > $(release_log)/eco1.log 2>&1 & eco1=$$!; \
+	$(MAKE) -j1 signoff-compact SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_compact) > $(release_log)/compact.log 2>&1 & compact=$$!; \
+	$(MAKE) -j1 signoff-fast SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_fast) > $(release_log)/fast.log 2>&1 & fast=$$!; \
+	$(MAKE) -j1 signoff-spare SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_spare) > $(release_log)/spare.log 2>&1 & spare=$$!; \
 	wait $$base || failed="$$failed base"; wait $$eco1 || failed="$$failed eco1"; \
 	wait $$compact || failed="$$failed compact"; wait $$fast || failed="$$failed fast"; \
+	wait $$spare || failed="$$failed spare"; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
 	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
-	for config in bmrx bmrx_eco1 bmrx_compact bmrx_fast; do \
+	for config in $(release_configs); do \
 	  signoff run signoff/$$config.toml --record --only $(record_checks) -j $(RECORD_THREADS) \
 	    --out $(BUILD)/signoff/record_$$config || exit 1; done
 	$(MAKE) defs-check defs-check-bad
