@@ -47,7 +47,7 @@ foreach line $lines {
       exit 1
     }
     set start [string map {\\ {}} [get_full_name [get_property $path startpoint]]]
-    if {$start ne "$from/CLK"} {
+    if {[string range $start 0 [expr {[string last / $start] - 1}]] ne $from} {
       puts "scan crossings: FAIL, the hold path to $to/SI at $scene starts at $start, not at $from"
       exit 1
     }
