@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
   if [ ! -f $$f ] || [ "$$(cat $$f)" != "$$h" ]; then echo $$h > $$f; fi; \
   echo $$f)
 
-.PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-base signoff-eco1 release clean
+.PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-base signoff-eco1 release record clean
 
 all: place
 
@@ -59,16 +59,18 @@ clean:
 	rm -rf $(BUILD)/*
 
 # checks of the placed design that CI runs
-.PHONY: check-placed check-placed-bad eq-placed early ci
+.PHONY: check-placed check-placed-bad eq-placed early ci ci-flow ci-flow-low
 
 check-placed: $(PNR_DIR)/3_place.odb
 	$(pnr_env) $(pnr_pin) $(PNR) flow/check_placed.tcl > $(PNR_DIR)/logs/check_placed.log 2>&1 \
 	  || { grep 'check_placed:' $(PNR_DIR)/logs/check_placed.log; exit 1; }
 	grep 'check_placed:' $(PNR_DIR)/logs/check_placed.log
 
-# the check must fail on constraints with a pattern that matches nothing
+# the check must fail on constraints with a pattern that matches nothing; it reads the placed database
+# as it is, since a make with the bad constraints would lay the design out again
 check-placed-bad: $(PNR_DIR)/3_place.odb
-	if $(MAKE) --no-print-directory check-placed FUNC_SDC=tests/cases/sdc_bad/bmrx_func.sdc > $(BUILD)/check_placed_bad.log 2>&1; then \
+	if $(pnr_env) FUNC_SDC=tests/cases/sdc_bad/bmrx_func.sdc $(pnr_pin) $(PNR) flow/check_placed.tcl \
+	    > $(BUILD)/check_placed_bad.log 2>&1; then \
 	  echo "check-placed passed on tests/cases/sdc_bad"; exit 1; fi
 	grep 'matches nothing' $(BUILD)/check_placed_bad.log
 
@@ -81,17 +83,23 @@ eq-placed: check-placed
 early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/bmrx.toml --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
-# the 1.0 bench and the 1.1 bench on the 3.0 sources run side by side, each sign-off run with THREADS
-# threads; the 1.1 bench on the 1.1 sources, the compact placement and the RTL comparison of 3.0 run in
-# make signoff only, to keep CI within its 20 minutes
+# the function checks of 1.0 and of the 1.1 bench on the 3.0 sources, and the flow through placement
+# with its checks, run side by side, the flow at a lower priority; the sign-off runs take eight threads
+# on CI's four cores, since with four the mutant model was built only after the coverage model, one
+# after the other on one core each. The long burst-count runs and the other own checks run in make
+# signoff, to keep CI within its 20 minutes
+CI_CHECK_THREADS ?= 8
+
 ci:
-	$(MAKE) -j2 bench-signoff bench-signoff-fast
+	$(MAKE) -j3 bench-signoff bench-signoff-fast THREADS=$(CI_CHECK_THREADS) ci-flow-low
+
+ci-flow-low:
+	nice -n 10 $(MAKE) ci-flow THREADS=4
+
+ci-flow:
 	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-placed
-	$(MAKE) check-placed-bad
+	$(MAKE) check-floorplan check-placed check-placed-bad
 	$(MAKE) scan
-	$(MAKE) bench-long bench-long-bad eco1-bench-long
 	$(MAKE) eq-placed
 	$(MAKE) early
 
@@ -121,8 +129,8 @@ signoff-eco1:
 	$(MAKE) eco1-checks eco1-checks-bad
 
 # the release run: the same from a clean checkout with the release bars, whose record check compares
-# with the committed runs/signoff.csv; the record is then renewed from the same build in a run of its
-# own, with the checks that give the recorded figures
+# with the committed runs/signoff.csv; make record writes the record with the checks that give its
+# figures
 record_checks := bench,size,placement,routing,power,slack,constrained,exceptions
 
 # the routed DEFs of the releases against their digests, and the comparison on a list with one digest changed
@@ -143,7 +151,7 @@ defs-check-bad:
 # What the five releases share is built first, one step at a time (the ECO's routed DEF is the start
 # that 2.0's sign-off holds its ports against, and the 3.0 layout with its SPEF is the start of 3.1);
 # then each release's layout, views, checks and sign-off run as a process of its own on its own cores,
-# with three sign-off threads each, and the records after them
+# with three sign-off threads each
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
 RECORD_THREADS ?= 14
@@ -170,7 +178,11 @@ release:
 	wait $$spare || failed="$$failed spare"; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
 	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
+	$(MAKE) defs-check defs-check-bad
+
+# the record of each configuration in runs/signoff.csv, written anew from a build whose sign-off has
+# passed; every --release run compares its figures with it, so the release run leaves it as it is
+record:
 	for config in $(release_configs); do \
 	  signoff run signoff/$$config.toml --record --only $(record_checks) -j $(RECORD_THREADS) \
 	    --out $(BUILD)/signoff/record_$$config || exit 1; done
-	$(MAKE) defs-check defs-check-bad

@@ -71,3 +71,21 @@ bmrx_fast,setup_slack_ns,0.01738
 bmrx_fast,synth_cells,39453
 bmrx_fast,timed_endpoints,52882
 bmrx_fast,wire_length_um,362794
+bmrx_spare,bench_idle_end_ns,1043.3
+bmrx_spare,bench_idle_start_ns,421.1
+bmrx_spare,bench_load_end_ns,2827.3
+bmrx_spare,bench_load_start_ns,1192.9
+bmrx_spare,bench_samples_per_cycle,8
+bmrx_spare,cell_area_um2,7250.08
+bmrx_spare,core_area_um2,17154.5
+bmrx_spare,die_area_um2,18335.8
+bmrx_spare,excepted_endpoints,730
+bmrx_spare,exceptions,13
+bmrx_spare,hold_slack_ns,0.011103
+bmrx_spare,max_delays_ns,0.8
+bmrx_spare,period_ns,0.8
+bmrx_spare,power_mw,91.5326
+bmrx_spare,setup_slack_ns,0.01738
+bmrx_spare,synth_cells,39453
+bmrx_spare,timed_endpoints,52882
+bmrx_spare,wire_length_um,364700
