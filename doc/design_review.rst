@@ -467,3 +467,58 @@ from the runs named in each row.
        The crossing's bound is among the paths of the 800 ps record.
      - CI time in the README; run r17 (APB crossing -11.2 ps on the 1.1
        layout), and the bound met on the 3.0 layout (run r20).
+
+Production base (release 3.1)
+-----------------------------
+
+The plan of release 3.1 (plan, section "Production base of the grade:
+release 3.1") was reviewed in the same way before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The frozen check's clock_tree item counts every instance with a
+       clock pin, tied or not, so 120 to 180 spare flops fail it when
+       only lock-up latches are listed under except. The structure check
+       also fails on any latch not listed under [[allow]].
+     - serious
+     - The spare flops are listed under [frozen] except with the reason.
+       No lock-up latch is used (each crossing has a measured hold
+       figure), so no latch is listed under [[allow]]. Both were tried
+       with the logic checks on the first ECO database.
+     - The frozen and structure checks of bmrx_spare in run r23 (130
+       changes allowed by except, no new [[allow]] entry) and in the
+       release run.
+   * - S-2
+     - The scan check fails a chain that mixes clock domains and its
+       trace stops at a latch; the shift simulation takes its chains
+       from that check and does not run; the floorplan check reports
+       every spare flop as on no chain, since its scan input traces to a
+       tie cell.
+     - serious
+     - The scan check keeps its rule for 1.0 to 3.0. For 3.1 it allows a
+       domain change only at a crossing listed with a lock-up latch or a
+       measured hold figure, traces through a latch, and limits every
+       chain to 1,280 flops. Both checks exempt a spare flop whose clock,
+       scan enable and scan input are tied. Each new rule has a bad
+       input.
+     - The scan and floorplan checks of 3.1 with their bad inputs, and
+       the shift simulation through every chain on the routed netlist
+       (run r23: four crossings with +35.9 to +102.3 ps of hold, 10,744
+       bits shifted on eight chains).
+   * - S-3
+     - A spare flop that the later metal-only ECO uses keeps its spare_
+       name, so an exemption by name lets a functional flop stay off
+       every chain.
+     - minor
+     - A spare flop is exempt only while its clock, scan enable and scan
+       input pins are tied.
+     - The scan check's bad input with a used spare left off a chain
+       (``make spare-scan-bad``, run r23).

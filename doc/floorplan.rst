@@ -691,3 +691,56 @@ Cells and macros fill 57.7% of the core at placement (1.0: 57.3%) and
 59% after the tree, repair and the hold ECO. The power grid and its M9
 straps are 1.0's, and the IR drop of 3.0 with the macro power scaled to
 1.25 GHz is in the integration notes, section Release 3.0.
+
+Spare grid of release 3.1
+-------------------------
+
+Release 3.1 keeps every cell of the routed 3.0 layout in place and adds
+69 spare clusters in the free sites of the placed regions (plan, section
+"Production base of the grade: release 3.1"). Each region's rectangles
+carry a grid of clusters whose cells have a half diagonal of at most
+11 um, and the points then move toward the farthest logic cells that
+they serve, so that no logic cell lies more than 10.17 um from a
+cluster's point. A cluster starts as a block of five columns around its
+point, kept inside its region's rectangle, and is legalized with the
+start cells locked; half of its cells end within 1.5 um of the point
+and all within 3.3 um. The gate
+region takes its spares from the control band.
+
+.. list-table:: Density before and after the spares (floorplan check, placement before fill)
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - 3.0
+     - 3.1
+   * - detect
+     - 31
+     - 60.6%
+     - 61.4%
+   * - replay
+     - 10
+     - 20.6%
+     - 21.3%
+   * - control
+     - 10
+     - 45.8%
+     - 46.8%
+   * - gain
+     - 13
+     - 58.9%
+     - 59.8%
+   * - output
+     - 5
+     - 30.8%
+     - 32.9%
+   * - core
+     - 69
+     - 59.3%
+     - 60.0%
+
+The utilization stays inside 1.0's band (53 to 63%) and every region
+under the 65% cap. The tie nets, the scan links and the 14 start nets
+that gained a scan buffer were routed incrementally on the 3.0 wires,
+with no router marker. ``runs/r23_spare.png`` marks each cluster with
+a ring and draws the new scan links.

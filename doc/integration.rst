@@ -264,6 +264,169 @@ bmrx_fast compares with the ones it rebuilds. The GDS, scan-inserted
 netlist and SPEF are built there and never committed. The SDC views time
 clk_core at 800 ps.
 
+Release 3.1
+-----------
+
+Release 3.1 is the production base of the 1.25 GHz grade: the 3.0 layout
+with 69 clusters of spare cells and eight balanced scan chains, made by
+an ECO on the routed 3.0 database (plan, section "Production base of the
+grade: release 3.1"). A top that takes 3.0 takes 3.1 in the same spot
+with the timing views of ``views/3.1``. The figures below are from the
+sign-off of bmrx_spare and the project's own checks in run r23.
+
+What 3.1 keeps
+~~~~~~~~~~~~~~
+
+Function, register map, latencies, D_MIN and REVISION (reads
+0x00000101) are 3.0's, and so are the sources and the netlist's logic.
+The die, the LEF abstract (``views/3.1/bmrx.lef`` equals
+``views/3.0/bmrx.lef`` but for its note line), the pins, their order, the
+supply pins and feed, the clock trees and every 3.0 cell's place are
+3.0's: the sign-off of 3.1 holds ports, pins, pin order, outline,
+placement and clock tree equal to the routed 3.0 database, with only the
+spare flops' tied clock pins excepted. clk_core runs at 800 ps with the
+port budgets of 3.0 in ns. The reference registers of the budgets were
+chosen again, since the mean arrivals moved by fractions of a
+picosecond: ``u_back/u_replay/read_data[175]`` for clk_core,
+``u_rst_core_sched/stage1`` for clk_sched, ``u_apb/held_wdata[1]`` for
+pclk and ``u_back/u_replay/read_data[224]`` for scan_clk, so the top
+uses the 3.1 SDC.
+
+Scan chains of 3.1
+~~~~~~~~~~~~~~~~~~
+
+Each clk_core chain gave one middle segment to the clk_sched chain
+(chains 0, 1 and 3) or to the pclk chain (chains 2, 4 and 5). Every
+chain keeps its ports and its first and last flop, so each scan_in and
+scan_out keeps its clock and its budget in func. A pattern now takes
+1,279 shift cycles instead of 1,658.
+
+.. list-table:: Chains of 3.1
+   :header-rows: 1
+
+   * - Chain
+     - Clock domains
+     - Flops
+     - Pattern
+     - At 3.0
+   * - 0, 1, 3
+     - clk_core
+     - 1,279
+     - inverted
+     - 1,657, inverted
+   * - 2
+     - clk_core
+     - 1,266
+     - true
+     - 1,658, true
+   * - 4, 5
+     - clk_core
+     - 1,266
+     - true
+     - 1,657, inverted
+   * - 6
+     - clk_sched, with segments of chains 0, 1 and 3 (clk_core)
+     - 1,279
+     - inverted
+     - 145, inverted
+   * - 7
+     - pclk, with segments of chains 2, 4 and 5 (clk_core)
+     - 1,264
+     - true
+     - 90, true
+
+Chains 6 and 7 pass between clock trees four times. In shift every tree
+runs on scan_clk through its clock mux, so each crossing is a hold-timed
+path. No lock-up latch was needed: each link is a buffered wire of 67 to
+108 um, and the sign-off SPEF gives each crossing its hold at FF in shift:
+
+.. list-table:: Crossings between clock trees, hold at FF in shift (run r23)
+   :header-rows: 1
+
+   * - Chain
+     - From
+     - To
+     - Hold
+   * - 6
+     - ``u_fifo/write_gray[0]`` (clk_sched)
+     - ``u_front/u_detector/u_energy/history[1173]`` (clk_core)
+     - +35.9 ps
+   * - 6
+     - ``u_front/u_detector/u_energy/history[2575]`` (clk_core)
+     - ``u_fifo/write_gray[1]`` (clk_sched)
+     - +81.1 ps
+   * - 7
+     - ``u_apb/held_word[9]`` (pclk)
+     - ``u_front/u_detector/u_energy/prefix[162]`` (clk_core)
+     - +72.1 ps
+   * - 7
+     - ``u_back/u_codeq/keys[28][5]`` (clk_core)
+     - ``u_apb/held_strb[3]`` (pclk)
+     - +102.3 ps
+
+The order of the flops along every chain is that of the 3.1 routed
+netlist (``build/spare/views/bmrx.v``), from which test patterns must be
+generated; the chain report of ``make spare-scan``
+(``build/spare/dft/scan_chains.rpt``) lists the crossings, and its JSON
+the order.
+
+Figures of 3.1
+~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off of 3.1 (run r23) against 3.0 (run r22)
+   :header-rows: 1
+
+   * - Figure
+     - 3.0
+     - 3.1
+   * - setup at SS / TT / FF, func
+     - +17.4 / +155.3 / +212.4 ps
+     - +17.4 / +150.0 / +208.5 ps
+   * - setup at SS, shift
+     - +5,247.8 ps
+     - +5,247.4 ps
+   * - hold at FF, func and shift
+     - +11.003 ps
+     - +11.103 ps
+   * - mean clk_core arrival at SS / TT / FF
+     - 261.5 / 191.7 / 152.9 ps
+     - 261.6 / 191.8 / 153.0 ps
+   * - static drop, VDD / VSS
+     - 1.63% / 2.82%
+     - 1.63% / 2.56%
+   * - power on the workload
+     - 91.5 mW
+     - 91.5 mW
+
+The latencies by clock and region of section Release 3.0 hold for 3.1
+within 0.1 ps (``views/3.1/bmrx_clock_report.txt``), and the worst gate
+enable keeps +106.2 ps. The top's setup margin at SS is the
+specification's clk_core uncertainty with the block's +17.4 ps, and its
+hold margin at FF +11.1 ps in both modes, as at 3.0.
+
+Spare cells
+~~~~~~~~~~~
+
+``views/3.1/bmrx_spares.csv`` lists the 1,056 spares with cell, place,
+orientation, region and cluster; it is generated from the routed DEF by
+``scripts/spare_list.py``. Each cluster ``cNN`` also has a tie-high and
+a tie-low cell driving the nets ``spare_cNN_hi`` and ``spare_cNN_lo``.
+The inputs of the NAND2 and AND2 spares are on the high net and every
+other spare input on the low net, including the clock, scan enable,
+scan input and D of the spare flops. Outputs are open. The spares are
+locked in place.
+
+A metal-only ECO uses a spare by lifting its inputs from the tie nets
+onto the nets of the fix and connecting its output. A spare flop's
+clock goes to the nearest leaf net of its region's tree in the domain
+that the fix needs (clk_core in the detect, gain, replay and output
+regions, any of the three in the control band), its scan enable to
+``scan_en``, and the flop joins a chain: its SI takes the scan path
+of the flop before it and its QN drives the old successor's SI. The
+project's scan and floorplan checks exempt a spare flop only while its
+clock, scan enable and scan input pins are tied, so a used spare that
+is left off every chain fails both.
+
 Release 2.0
 -----------
 

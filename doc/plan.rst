@@ -845,3 +845,215 @@ that: 2.0's +20 ps goal kept the compact copy no worse than 1.0 for the
 same top, while the grade's margin is the specification's uncertainty
 held at 1.0's 26.7 ps, and the integration notes give the top its
 figure (design review, row F-4).
+
+Production base of the grade: release 3.1
+-----------------------------------------
+
+Release 3.0 holds no spare cells, so a fix found after it needs a new
+layout, and its scan chains are out of balance: six clk_core chains of
+1,657 or 1,658 flops beside a clk_sched chain of 145 and a pclk chain of
+90, so every pattern shifts 1,658 cycles. Release 3.1 is the production
+base of the 1.25 GHz grade: the 3.0 layout with spare cells and eight
+chains of at most 1,280 flops, made as a scripted all-layer ECO on the
+routed 3.0 database, so that its placement, clock tree and timing
+closure carry over. Function, netlist logic, REVISION (0x00000101),
+pins, LEF and outline are 3.0's, and the sources are 3.0's. Releases
+1.0, 1.1, 2.0 and 3.0 keep rebuilding their routed DEFs byte for byte.
+The next change after 3.1 is a metal-only ECO on its routed database,
+which may use only these spares, so their mix and spread are chosen for
+fixes that are not yet known.
+
+Spare mix
+~~~~~~~~~
+
+A metal-only fix inverts a signal, adds a term to a decode or an enable,
+selects between two values, adds a register bit, or drives a long net or
+delays a short one. The 3.0 netlist (49,890 instances with taps) shows
+which cells such fixes meet: registers 20.4% (all SDFHx1 to SDFHx3),
+AND-OR and OR-AND gates 20.3%, inverters 20.3%, hold delay cells 5.2%,
+buffers 4.8%, AND2 4.4%, NOR2 2.4%, OAI 2.3%, NAND2 0.9%, AOI 0.6%.
+The 3.0 netlist uses no multiplexer cell, so a select is an AO22 with
+an inverter on the select. Each class has one cell in a light
+cluster and, where a second threshold voltage or size serves another
+kind of fix, two in a full cluster.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Class
+     - Full cluster
+     - Light cluster
+     - Reason for the threshold voltage
+   * - Invert
+     - INVx1 RVT, INVx2 SLVT
+     - INVx1 RVT
+     - SLVT for a fix on a path with the grade's +17.4 ps
+   * - NAND2
+     - NAND2xp5 RVT, NAND2xp5 SLVT
+     - NAND2xp5 RVT
+     - as above
+   * - NOR2
+     - NOR2xp33 RVT, NOR2xp67 SLVT
+     - NOR2xp33 RVT
+     - as above
+   * - AND2
+     - AND2x2 RVT
+     - AND2x2 RVT
+     - enables and decodes, off the critical paths
+   * - AOI
+     - AOI21xp5 RVT
+     - AOI21xp5 RVT
+     - as above
+   * - OAI
+     - OAI21xp5 RVT
+     - OAI21xp5 RVT
+     - as above
+   * - Select
+     - AO22x1 RVT
+     - AO22x1 RVT
+     - as above
+   * - Register
+     - SDFHx1 RVT, two
+     - SDFHx1 RVT
+     - the block's own flop type and Vt, so a used spare joins a chain
+       and the tree like any flop
+   * - Drive
+     - BUFx2 RVT, BUFx4 SLVT
+     - BUFx4 SLVT
+     - SLVT to drive a long or loaded net on a critical path
+   * - Hold delay
+     - HB1xp67, HB2xp67, RVT
+     - HB1xp67 RVT
+     - delay is their job, so never SLVT
+   * - Ties
+     - TIEHIx1, TIELOx1, RVT
+     - TIEHIx1, TIELOx1, RVT
+     - one of each for every cluster
+
+A full cluster holds 18 cells (16 spares and two ties) and a light one
+12. AOI and OAI gates are a few per cent of the netlist, so a cluster
+holds the two-input-and-one form of each. The inputs of NAND2 and AND2 spares are tied high, because a NAND2
+or AND2 with one input high passes the other, so lifting one input makes
+it an inverter or buffer. Every other spare input, and the clock, scan
+enable, scan input and D of the spare flops, is tied low. Outputs stay
+open, so no spare loads the clock tree or switches. 252 of the spares
+are SLVT, against the 28% cap on the SLVT share.
+
+Spare grid
+~~~~~~~~~~
+
+Every logic cell must have each class within about 11 um, so that a
+fix's new wires stay short next to the logic that they mend. Each
+placed region's rectangles (detect, replay channels, control band,
+gain, output strip) are covered by the fewest columns and rows of equal
+cells whose half diagonal stays within 11 um, with one cluster in the
+middle of each cell. On that grid the farthest logic cell lies 11.38 um
+from a cluster's point (a cell of the gate region, which the grid leaves
+out). Each point then moves, in 200 shrinking steps, toward the
+farthest logic cell that it serves, inside its rectangle with 1 um to
+spare, which brings the farthest cell to 10.17 um. Half of a
+cluster's cells end within 1.5 um of its point when they are legalized,
+so the spread that the spare check holds is 11.7 um (10.17 um and
+1.5 um) from every logic cell to the nearest spare of each class. A
+cluster is full where the logic around it (7.5 um radius) holds at least
+one cell per um2, and light elsewhere, so the spares are densest where
+the logic is.
+``scripts/spare_plan.py`` makes the plan from the routed 3.0 DEF.
+
+.. list-table:: Spare clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Grid (columns x rows, pitch in um)
+     - Clusters
+     - Full
+   * - detect
+     - 4 x 7 at 15.9 x 14.8, and 1 x 3 at 14.7 x 12.0
+     - 31
+     - 31
+   * - replay channels
+     - 1 x 5 at 14.3 x 13.4 in each
+     - 10
+     - 3
+   * - control band
+     - 1 x 2 at 8.6 x 16.4, and 4 x 2 at 10.4 x 18.0
+     - 10
+     - 9
+   * - gain
+     - 2 x 5 at 16.1 x 12.2, and 1 x 3 at 14.6 x 14.2
+     - 13
+     - 13
+   * - output strip
+     - 1 x 5 at 4.4 x 20.7
+     - 5
+     - 5
+   * - Total
+     -
+     - 69
+     - 61
+
+That gives 1,194 cells (130 spare flops) and 122.0 um2, 1.69% of the
+7,221 um2 of standard cells and taps. The gate region holds only the
+clock gates and muxes and takes its spares from the control band's
+clusters. The first plan, a grid with a half diagonal of 11.75 um and
+62 clusters, left logic cells up to 12.5 um from some class, because
+its planner had skipped the 8,189 cells that repair had inserted; the
+spare check found it on the first ECO layout.
+
+Placement
+~~~~~~~~~
+
+The ECO reads the routed 3.0 database with its hand-off SPEF, removes
+the fillers and locks every start cell. Each cluster's cells start in a
+block of five columns around its point, kept inside its region's
+rectangle, because a cell whose middle lies outside a fence joins no
+region and is legalized elsewhere. The spares and the scan link cells
+are legalized into free sites with the start cells locked, the tie nets
+and changed nets are routed incrementally, fill is laid again, and the
+spares stay locked. ``scripts/spare_list.py`` writes the hand-off list
+(name, cell, place, region, cluster) from the routed DEF.
+
+Scan balance
+~~~~~~~~~~~~
+
+The chains are balanced on the same database. Each clk_core chain gives
+one contiguous segment from its middle, and chain 6 (clk_sched) takes
+the segments of chains 0, 1 and 3, chain 7 (pclk) those of chains 2, 4
+and 5. Every chain keeps its first and last flop, so scan_in and
+scan_out keep their clocks and their budgets in func (0.32 and 0.4 ns
+on clk_core, 1.8 ns on clk_sched, 4.5 ns on pclk). Chain 6 and the
+three chains that feed it hold 5,116 flops, so 1,279 each is the least
+that the longest can have, and chain 7 and its three get 1,264 to
+1,266.
+``scripts/scan_balance.py`` takes each segment where the link that
+closes the gap is shortest, never after a synchronizer's first stage,
+and puts the three segments between the two receiving flops and in the
+order that give the shortest links.
+
+Each new link continues the scan path that reached the old successor's
+SI, so the cells of that path keep their load, and drives the new SI
+through a BUFx4 next to the path's last driver, with a repeater every
+60 um of straight distance. No functional Q pin carries a new wire. Four
+links cross between clock trees: clk_sched to clk_core and back in chain
+6, pclk to clk_core and back in chain 7. In shift mode every tree runs
+on scan_clk through its clock mux, so each crossing is a hold-timed path
+between two trees. The ECO adds delay cells in front of a crossing's SI
+until its hold at the fast shift corner reaches 30 ps on its own
+estimate, and none was needed: the long links carry more delay than the
+trees' skew. The measured hold of each crossing on the sign-off SPEF is
+the figure that the scan check reads, and no lock-up latch is used.
+
+Sign-off of 3.1
+~~~~~~~~~~~~~~~
+
+Its own configuration, ``signoff/bmrx_spare.toml``, includes the grade's
+locked limits and judges the 3.0 sources with the 1.1 testbench, the
+grade's netlist, the 3.1 routed DEF and GDS, both modes at SS, TT and
+FF, IR, DRC and LVS, and the views in ``views/3.1``. [frozen] against
+the routed 3.0 DEF keeps ports, pins, pin order, outline, placement and
+clock tree. The 130 spare flops are listed under except, because
+the frozen check counts every cell with a clock pin as a tree sink, tied
+or not (design review, row S-1). The structure check flags nothing of the
+spares, since their outputs are open, and needs no [[allow]] entry.
+Goals: period at most 0.80001 ns, no start cell moved, hold at FF of at
+least +9 ps in both modes, and setup met at every corner as at 3.0.

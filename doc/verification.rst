@@ -778,3 +778,82 @@ compares from the power-up reset on, so a register that no reset clears
 is compared only as X against X until its first write. The proof
 matches registers by name and so covers 3.0 only while no register is
 added or moved, which holds for the grade's patches.
+
+Checks of release 3.1
+---------------------
+
+Release 3.1 has the 3.0 sources and the grade's netlist, so the
+function checks are those of 3.0. ``make spare-sim`` runs the reset
+check and the long run on them into ``build/spare/sim``, a folder of its
+own, because the release runs 3.0's beside it. The layout checks run on
+the ECO database (``build/spare/pnr``) with 1.0's band and cap and the
+parasitics of bmrx_spare, and three rules are new.
+
+The scan check (``scripts/scan_chains.py``) keeps one clock domain per
+chain for 1.0 to 3.0. Given a crossing list (``--crossings``), a chain
+may change domain only between two flops that the list names with a
+lock-up latch or a measured hold figure of at least 0 ps, the trace
+passes through a latch (DLL or DHL) as a path cell and never counts it
+as a flop, a listed latch must be clocked from the launching domain,
+and every chain holds at most ``--max-length`` flops. A listed crossing
+that the trace does not meet fails, and so does a list line that cannot
+be read. ``scripts/scan_crossings.tcl`` writes the list of 3.1 from the
+scan plan: for each link between two trees it times the hold at the
+receiving SI on the sign-off SPEF in shift mode at FF and SS, checks
+that the path starts at the planned flop, and records the FF figure.
+
+The scan and floorplan checks exempt a flop from "on no chain" only
+while its clock, scan enable and scan input pins are each on a net that
+a tie cell drives, so a spare flop that a later ECO clocks must join a
+chain (design review, row S-3).
+
+The spare check (``scripts/check_spares.py``) counts the spares by class
+and region, checks that every spare input is on its own cluster's tie
+nets, every output open and each cluster has its tie-high and tie-low
+cell, and measures, centre to centre, the largest distance from a logic
+cell (every placed standard cell but fill, taps, ties and spares) to the
+nearest spare of each class, against the plan's 11.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Bad input
+   * - ``make spare-floorplan``
+     - the floorplan check on the ECO's placement before fill, with the
+       tied spare flops exempt from the chains
+     - in ``make spare-scan-bad``: a flop left off its chain, and a used
+       spare flop left off every chain
+   * - ``make spare-scan``
+     - the crossing list, the chain check with it and 1,280 flops a
+       chain, and the shift through every chain on the routed netlist
+     - ``make spare-scan-bad``: the list with one crossing's figure
+       cleared (chain check), an ordinary flop taken off its chain (chain
+       check, floorplan check and shift), a spare flop clocked from its
+       region's nearest leaf net and left off every chain (chain check,
+       floorplan check)
+   * - ``make spare-spares``
+     - the spare check
+     - ``make spare-spares-bad``: the copy without the cluster whose loss
+       leaves the largest gap
+   * - ``make spare-list``
+     - the spare list built again from the routed DEF and compared with
+       ``views/3.1/bmrx_spares.csv``
+     - none: the comparison is a byte compare
+   * - ``make spare-sim``
+     - the four-state reset check and the long burst-count run on the 3.0
+       sources at 0.80001 ns
+     - as for 3.0
+   * - ``make spare-views``
+     - the views check on the 3.1 views
+     - the fast model with slow delays, and a LEF pin off its edge
+   * - ``make spare-checks``
+     - clock report, power ratio and SLVT share on the sign-off SPEFs of
+       bmrx_spare
+     - ``make spare-checks-bad``, as for 3.0
+
+Without the new options the scan check gives the same report, JSON,
+output and exit code as before the new rules on the routed DEFs of 1.0,
+1.1 and 3.0 and on the stitched 1.0 placement. The shift simulation takes the mixed
+chains as they are, since every tree runs on scan_clk in shift mode.

@@ -215,3 +215,12 @@ corner.
      - 0
      - 0
      - 10,003, 10,016, 10,082 and 10,169
+   * - r23
+     - be3f97f (ECO of 3.1), record rows c0f136d
+     - spares and scan links on the routed 3.0 database, routed, GDS, views, bmrx_spare SIGNOFF FAIL (record: no row yet), 30 passed, record written, own checks
+     - +17.4
+     - 0
+     - +11.1 func and shift
+     - 0
+     - 0
+     - 10,294 (60.0%)
