@@ -224,3 +224,12 @@ corner.
      - 0
      - 0
      - 10,294 (60.0%)
+   * - r24
+     - 571f0ab (release 3.1)
+     - clean checkout to all five layouts and views, SIGNOFF PASS with --release for bmrx, bmrx_eco1, bmrx_compact, bmrx_fast and bmrx_spare, routed DEFs equal to their digests, own checks
+     - +24.7, +24.7, +21.5, +17.4, +17.4
+     - 0
+     - +9.7, +9.7, +10.5, +11.0, +11.1 func and shift
+     - 0
+     - 0
+     - 10,003, 10,016, 10,082, 10,169 and 10,294

@@ -156,6 +156,12 @@ scan check reads.
 Sign-off and own checks
 -----------------------
 
+Before the layout was finished, the logic checks of bmrx_spare ran on
+the first ECO database, the 62-cluster plan (``--only
+frozen,structure,crossings,size`` and ``--only equiv``): all passed,
+with the 116 spare flops of that plan under [frozen] except and no
+[[allow]] entry for the spares, so the configuration was kept.
+
 The first full sign-off of bmrx_spare passed 30 checks and failed the
 record check only, because ``runs/signoff.csv`` had no row for it, as
 at every first pass. The record run then wrote the rows (commit
