@@ -89,6 +89,6 @@ Time
 ----
 
 The run took 9,708 s (2 h 42 min): the shared part 28 minutes, then the
-five releases side by side, each signed off after 100 to 110 minutes
+five releases side by side, signed off after 64 (1.0) to 108 minutes (3.1)
 and finished with its own checks, the stacked rows of 2.0 last. The
 record runs no longer belong to the release run (``make record``).
