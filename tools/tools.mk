@@ -66,3 +66,18 @@ fast-eq: $(FAST_SYNTH_DIR)/bmrx.v
 	EQ_WORK=build/fast/eq $(EQCHECK) $(FAST_SYNTH_DIR)/bmrx.v $(FAST_SYNTH_DIR)/stages $(NUM_WINDOWS) $(FAST_RTL_FILES) \
 		> build/fast/eq/run.log 2>&1 || { tail -20 build/fast/eq/run.log; exit 1; }
 	grep -h Verdict build/fast/eq/run.log
+
+# release 3.2: the 3.2 sources with the grade's script and constraints
+ECO2_SYNTH_DIR := build/eco2/synth
+ECO2_RTL_FILES = $(sort $(wildcard build/eco2/src/rtl/*.sv))
+
+$(ECO2_SYNTH_DIR)/bmrx.v: $(call stamp,eco2_synth,tools/synth_fast.tcl constraints/bmrx_func.sdc constraints/bmrx_fast_func.sdc $(RTL_FILES) eco/rtl.patch $(wildcard fast/*.patch) $(wildcard eco/eco2/rtl.patch),$(NUM_WINDOWS)) build/eco2/src/design.json build/fast/constraints/bmrx_func.sdc
+	mkdir -p $(ECO2_SYNTH_DIR)
+	rm -rf $(ECO2_SYNTH_DIR)/bmrx.v $(ECO2_SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(ECO2_SYNTH_DIR)/run.json tools/synth_fast.tcl $(NUM_WINDOWS) $(ECO2_SYNTH_DIR) $(ECO2_SYNTH_DIR)/stages \
+		build/fast/constraints/bmrx_func.sdc $(ECO2_RTL_FILES) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH_DIR)/bmrx.v
