@@ -40,6 +40,7 @@ include Makefile.feed
 include Makefile.fast
 include Makefile.compare
 include Makefile.spare
+include Makefile.eco2
 
 cases:
 	python3 model/gen_cases.py

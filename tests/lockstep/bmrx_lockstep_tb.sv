@@ -8,6 +8,7 @@ module bmrx_lockstep_tb;
   localparam logic [11:0] A_FLOOR       = 12'h010;
   localparam logic [11:0] A_TARGET      = 12'h014;
   localparam logic [11:0] A_LOOP        = 12'h018;
+  localparam logic [11:0] A_REVISION    = 12'h01C;
   localparam logic [11:0] A_TIMER       = 12'h024;
   localparam logic [11:0] A_COUNTERS    = 12'h028;
   localparam logic [11:0] A_COUNTERS_RC = 12'h02C;
@@ -60,11 +61,30 @@ module bmrx_lockstep_tb;
 
   int unsigned seed = 1;
   real run_us = 800.0;
-  Stream clock_rng, conv_rng, slot_rng, sd_rng, apb_rng, reset_rng, scan_rng;
+  Stream clock_rng, conv_rng, slot_rng, sd_rng, apb_rng, reset_rng, scan_rng, release_rng;
+
+  // release differences: REVISION values of both sides, LOOP_CFG bits never written as 1
+  logic [31:0] revision_new = '0, revision_ref = '0;
+  bit revision_check = 0;
+  logic [31:0] loop_cfg_zero = '0;
 
   initial begin
+    bit new_given, ref_given;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("run_us=%f", run_us));
+    new_given = $value$plusargs("revision_new=%h", revision_new);
+    ref_given = $value$plusargs("revision_ref=%h", revision_ref);
+    void'($value$plusargs("loop_cfg_zero=%h", loop_cfg_zero));
+    if (new_given != ref_given) begin
+      $display("ERROR at %0.3f ns: +revision_new and +revision_ref must be given together", $realtime);
+      $error("bad plusargs");
+      $display("BENCH FAIL bad plusargs");
+      $finish;
+    end
+    revision_check = new_given;
+    if (revision_check)
+      $display("REVISION reads must give %h on the new side and %h on the reference", revision_new, revision_ref);
+    if (loop_cfg_zero != 0) $display("LOOP_CFG writes keep the bits %h at 0", loop_cfg_zero);
     clock_rng = new(seed, 1);
     conv_rng = new(seed, 2);
     slot_rng = new(seed, 3);
@@ -72,6 +92,7 @@ module bmrx_lockstep_tb;
     apb_rng = new(seed, 5);
     reset_rng = new(seed, 6);
     scan_rng = new(seed, 7);
+    release_rng = new(seed, 8);
   end
 
   // clocks
@@ -209,6 +230,8 @@ module bmrx_lockstep_tb;
   bit comparing = 0;
   bit failed = 0;
   longint compared[3] = '{0, 0, 0};
+  longint revision_checked = 0;
+  bit revision_read = 0;
 
   task automatic report(string clock, string port, logic [255:0] dut_value, logic [255:0] ref_value);
     failed = 1;
@@ -218,29 +241,50 @@ module bmrx_lockstep_tb;
     $finish;
   endtask
 
+  task automatic report_revision(string clock, logic [31:0] dut_value, logic [31:0] ref_value);
+    failed = 1;
+    $display("ERROR at %0.3f ns, %s cycle: REVISION read differs, dut %0h, ref %0h, expected dut %0h, ref %0h",
+             $realtime, clock, dut_value, ref_value, revision_new, revision_ref);
+    $error("the REVISION values of the two releases are not the expected ones");
+    $display("BENCH FAIL mismatch on REVISION read");
+    $finish;
+  endtask
+
   task automatic compare(int clock);
-    if (!comparing || failed || dut_out === ref_out) begin
+    outputs_t dut_seen;
+    dut_seen = dut_out;
+
+    // the one allowed difference: prdata of a REVISION read, exact on both sides
+    if (comparing && !failed && revision_check && revision_read && dut_out.apb_pready === 1'b1 &&
+        ref_out.apb_pready === 1'b1 && dut_out.apb_pslverr === 1'b0 && ref_out.apb_pslverr === 1'b0) begin
+      if (dut_out.apb_prdata !== revision_new || ref_out.apb_prdata !== revision_ref)
+        report_revision(CLOCK_NAME[clock], dut_out.apb_prdata, ref_out.apb_prdata);
+      dut_seen.apb_prdata = ref_out.apb_prdata;
+      if (clock == 2) revision_checked++;
+    end
+
+    if (!comparing || failed || dut_seen === ref_out) begin
       if (comparing) compared[clock]++;
       return;
     end
-    if (dut_out.eq_data !== ref_out.eq_data) report(CLOCK_NAME[clock], "eq_data", dut_out.eq_data, ref_out.eq_data);
-    else if (dut_out.eq_valid !== ref_out.eq_valid) report(CLOCK_NAME[clock], "eq_valid", dut_out.eq_valid, ref_out.eq_valid);
-    else if (dut_out.eq_onset_phase !== ref_out.eq_onset_phase)
-      report(CLOCK_NAME[clock], "eq_onset_phase", dut_out.eq_onset_phase, ref_out.eq_onset_phase);
-    else if (dut_out.eq_burst_start !== ref_out.eq_burst_start)
-      report(CLOCK_NAME[clock], "eq_burst_start", dut_out.eq_burst_start, ref_out.eq_burst_start);
-    else if (dut_out.eq_burst_end !== ref_out.eq_burst_end)
-      report(CLOCK_NAME[clock], "eq_burst_end", dut_out.eq_burst_end, ref_out.eq_burst_end);
-    else if (dut_out.eq_source_id !== ref_out.eq_source_id)
-      report(CLOCK_NAME[clock], "eq_source_id", dut_out.eq_source_id, ref_out.eq_source_id);
-    else if (dut_out.sd_ready !== ref_out.sd_ready) report(CLOCK_NAME[clock], "sd_ready", dut_out.sd_ready, ref_out.sd_ready);
-    else if (dut_out.apb_prdata !== ref_out.apb_prdata)
-      report(CLOCK_NAME[clock], "apb_prdata", dut_out.apb_prdata, ref_out.apb_prdata);
-    else if (dut_out.apb_pready !== ref_out.apb_pready)
-      report(CLOCK_NAME[clock], "apb_pready", dut_out.apb_pready, ref_out.apb_pready);
-    else if (dut_out.apb_pslverr !== ref_out.apb_pslverr)
-      report(CLOCK_NAME[clock], "apb_pslverr", dut_out.apb_pslverr, ref_out.apb_pslverr);
-    else report(CLOCK_NAME[clock], "scan_out", dut_out.scan_out, ref_out.scan_out);
+    if (dut_seen.eq_data !== ref_out.eq_data) report(CLOCK_NAME[clock], "eq_data", dut_seen.eq_data, ref_out.eq_data);
+    else if (dut_seen.eq_valid !== ref_out.eq_valid) report(CLOCK_NAME[clock], "eq_valid", dut_seen.eq_valid, ref_out.eq_valid);
+    else if (dut_seen.eq_onset_phase !== ref_out.eq_onset_phase)
+      report(CLOCK_NAME[clock], "eq_onset_phase", dut_seen.eq_onset_phase, ref_out.eq_onset_phase);
+    else if (dut_seen.eq_burst_start !== ref_out.eq_burst_start)
+      report(CLOCK_NAME[clock], "eq_burst_start", dut_seen.eq_burst_start, ref_out.eq_burst_start);
+    else if (dut_seen.eq_burst_end !== ref_out.eq_burst_end)
+      report(CLOCK_NAME[clock], "eq_burst_end", dut_seen.eq_burst_end, ref_out.eq_burst_end);
+    else if (dut_seen.eq_source_id !== ref_out.eq_source_id)
+      report(CLOCK_NAME[clock], "eq_source_id", dut_seen.eq_source_id, ref_out.eq_source_id);
+    else if (dut_seen.sd_ready !== ref_out.sd_ready) report(CLOCK_NAME[clock], "sd_ready", dut_seen.sd_ready, ref_out.sd_ready);
+    else if (dut_seen.apb_prdata !== ref_out.apb_prdata)
+      report(CLOCK_NAME[clock], "apb_prdata", dut_seen.apb_prdata, ref_out.apb_prdata);
+    else if (dut_seen.apb_pready !== ref_out.apb_pready)
+      report(CLOCK_NAME[clock], "apb_pready", dut_seen.apb_pready, ref_out.apb_pready);
+    else if (dut_seen.apb_pslverr !== ref_out.apb_pslverr)
+      report(CLOCK_NAME[clock], "apb_pslverr", dut_seen.apb_pslverr, ref_out.apb_pslverr);
+    else report(CLOCK_NAME[clock], "scan_out", dut_seen.scan_out, ref_out.scan_out);
   endtask
 
   always @(negedge clk_core) compare(0);
@@ -326,6 +370,7 @@ module bmrx_lockstep_tb;
   int reads = 0, writes = 0, counters_reads = 0, counters_rc_reads = 0, counters_rc_nonzero = 0;
   int delay_writes = 0, delay_busy_writes = 0, delay_rejected = 0, delay_applied = 0, cache_commands = 0;
   int storms = 0;
+  int revision_reads = 0, loop_cfg_reads = 0, loop_cfg_writes = 0, loop_cfg_low_writes = 0, loop_cfg_cleared = 0;
   int aimed[6] = '{0, 0, 0, 0, 0, 0};
   int resets[3] = '{0, 0, 0};
   int resets_in_burst[3] = '{0, 0, 0};
@@ -491,7 +536,15 @@ module bmrx_lockstep_tb;
                      output logic [31:0] rdata, output bit error, output bit done);
     int cycles, epoch;
     longint setup_timer;
+    logic [31:0] zero_bits;
+    bit cleared;
     if (apb_rng.chance(10)) addr[1:0] = 2'(apb_rng.next());
+
+    // LOOP_CFG bits are cleared in strobed bytes only, so a set bit under a clear strobe still reaches the bus
+    zero_bits = loop_cfg_zero & {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+    cleared = write && addr[11:2] == A_LOOP[11:2] && (data & zero_bits) != 0;
+    if (write && addr[11:2] == A_LOOP[11:2]) data &= ~zero_bits;
+    revision_read = !write && addr[11:2] == A_REVISION[11:2];
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
@@ -523,6 +576,7 @@ module bmrx_lockstep_tb;
     rdata = ref_out.apb_prdata;
     error = ref_out.apb_pslverr;
     @(negedge pclk);
+    revision_read = 0;
     if (!done) begin
       apb_abandoned++;
       return;
@@ -554,6 +608,13 @@ module bmrx_lockstep_tb;
       end
     end
     if (!write && addr[11:2] == A_COUNTERS[11:2]) counters_reads++;
+    if (!write && addr[11:2] == A_REVISION[11:2]) revision_reads++;
+    if (addr[11:2] == A_LOOP[11:2]) begin
+      if (!write) loop_cfg_reads++;
+      else loop_cfg_writes++;
+      if (write && strb[0]) loop_cfg_low_writes++;
+      if (cleared) loop_cfg_cleared++;
+    end
     if (!write && addr[11:2] == A_COUNTERS_RC[11:2]) begin
       counters_rc_reads++;
       if (rdata != 0) counters_rc_nonzero++;
@@ -706,12 +767,31 @@ module bmrx_lockstep_tb;
     aimed[kind]++;
   endtask
 
+  // reads of REVISION and LOOP_CFG, and LOOP_CFG writes with bit 7 set under any strobes
+  task automatic release_access();
+    logic [31:0] rdata, data;
+    bit error, done;
+    data = release_rng.word();
+    data[7] = 1'b1;
+    case (release_rng.range(0, 3))
+      0, 1: apb(0, A_REVISION, '0, 4'h0, rdata, error, done);
+      2: apb(0, A_LOOP, '0, 4'h0, rdata, error, done);
+      default: apb(1, A_LOOP, data, 4'(release_rng.next()), rdata, error, done);
+    endcase
+  endtask
+
   task automatic apb_process();
     logic [31:0] rdata;
     bit error, done;
     apb_idle_bus();
     forever begin
       int pick;
+      if ((revision_check || loop_cfg_zero != 0) && release_rng.chance(4)) begin
+        release_access();
+        apb_idle_bus();
+        repeat (release_rng.range(0, 3)) @(negedge pclk);
+        continue;
+      end
       pick = apb_rng.range(0, 99);
       if (pick < 30) begin
         aimed_access();
@@ -832,6 +912,10 @@ module bmrx_lockstep_tb;
       $display("resets: %s %0d, during an east-port burst %0d, an APB access %0d, a COUNTERS_RC read %0d",
                RESET_NAME[r], resets[r], resets_in_burst[r], resets_in_access[r], resets_in_clearing_read[r]);
 
+    if (revision_check || loop_cfg_zero != 0)
+      $display("apb: REVISION reads %0d (%0d checked), LOOP_CFG reads %0d, writes %0d (%0d with byte 0, %0d with bits cleared)",
+               revision_reads, revision_checked, loop_cfg_reads, loop_cfg_writes, loop_cfg_low_writes, loop_cfg_cleared);
+
     missing = "";
     if (bursts_out == 0) missing = {missing, " east-port bursts"};
     if (descriptors == 0) missing = {missing, " descriptors"};
@@ -842,6 +926,9 @@ module bmrx_lockstep_tb;
     if (delay_busy_writes == 0) missing = {missing, " REPLAY_DELAY writes during traffic"};
     if (unseen != 0) missing = {missing, " accesses to every register"};
     for (int r = 0; r < 3; r++) if (resets[r] == 0) missing = {missing, " ", RESET_NAME[r]};
+    if (revision_check && revision_checked < 3) missing = {missing, " REVISION reads"};
+    if (loop_cfg_zero != 0 && (loop_cfg_reads == 0 || loop_cfg_cleared == 0 || loop_cfg_low_writes == loop_cfg_writes))
+      missing = {missing, " LOOP_CFG accesses"};
     if (missing != "") begin
       $display("ERROR at %0.3f ns: the run lacks%s, so it compared too little", $realtime, missing);
       $error("too little activity");
