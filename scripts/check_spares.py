@@ -142,6 +142,45 @@ def read_def(path):
     return {"regions": regions, "components": components, "nets": nets}
 
 
+def read_table(path):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                raise CheckError("%s line %d: six tab-separated fields expected, %d found" % (path, number, len(fields)))
+            rows.append(dict(zip(("cell", "master", "role", "pin", "before", "after"), fields)))
+    if not rows:
+        raise CheckError("%s holds no change" % path)
+    return rows
+
+
+def check_table(design, rows, failures):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    components = design["components"]
+    problems = []
+    for row in rows:
+        component = components.get(row["cell"])
+        if component is None:
+            problems.append("%s is not in the layout" % row["cell"])
+            continue
+        if component["master"] != row["master"]:
+            problems.append("%s is a %s, the table says %s" % (row["cell"], component["master"], row["master"]))
+        net = pin_net.get((row["cell"], row["pin"]), "-")
+        if net != row["after"]:
+            problems.append("%s/%s is on %s, the table says %s" % (row["cell"], row["pin"], net, row["after"]))
+    if problems:
+        failures.append("%d pins differ from the change table: %s%s" % (
+            len(problems), "; ".join(problems[:LISTED]), "; ..." if len(problems) > LISTED else ""))
+    return sorted({row["cell"] for row in rows if SPARE_CELL.match(row["cell"])}), \
+        {(row["cell"], row["pin"]) for row in rows}
+
+
 def region_of(regions, x, y):
     for name, boxes in regions.items():
         if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes):
@@ -249,7 +288,7 @@ def worst_distances(spares, names, points, limit):
     return worst
 
 
-def check_connections(design, macros, spares, ties, failures):
+def check_connections(design, macros, spares, ties, failures, used=(), changed=frozenset()):
     pin_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -274,6 +313,8 @@ def check_connections(design, macros, spares, ties, failures):
             problems["tie"].append("cluster %s holds tie cells and no spare" % cluster)
 
     for name, spare in sorted(spares.items()):
+        if name in used:
+            continue
         tie_nets = {"spare_%s_hi" % spare["cluster"], "spare_%s_lo" % spare["cluster"]}
         for pin, direction in sorted(macros[components[name]["master"]]["pins"].items()):
             net = pin_net.get((name, pin))
@@ -294,7 +335,7 @@ def check_connections(design, macros, spares, ties, failures):
     for cluster in clusters:
         for level in ("hi", "lo"):
             for inst, pin in design["nets"].get("spare_%s_%s" % (cluster, level), []):
-                if inst not in spares and inst != ties[cluster].get(level):
+                if inst not in spares and inst != ties[cluster].get(level) and (inst, pin) not in changed:
                     foreign.append("%s/%s" % (inst, pin))
 
     summarize(problems, {"tie": "tie cell faults", "input": "spare inputs off their cluster's tie nets",
@@ -308,6 +349,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, repeatable")
     parser.add_argument("--max-distance", type=float, default=11.7,
                         help="um from any logic cell to a spare of each class")
+    parser.add_argument("--table", help="change table of a metal-only ECO; its spares are judged by it, and the "
+                        "reach of the spares left is reported without a limit")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -317,12 +360,22 @@ def main():
         macros = read_lefs(arguments.lef or default_lefs())
         design = read_def(arguments.def_file)
         spares, ties = collect(design, macros, failures)
+        changes = read_table(arguments.table) if arguments.table else []
     except (OSError, CheckError, ValueError, IndexError) as error:
         finish(arguments, lines, ["cannot check: %s" % error])
 
-    clusters, foreign = check_connections(design, macros, spares, ties, failures)
+    used, changed = check_table(design, changes, failures) if changes else ([], frozenset())
+    missing = [name for name in used if name not in spares]
+    if missing:
+        failures.append("table names spares that the layout lacks: %s" % ", ".join(missing))
+    clusters, foreign = check_connections(design, macros, spares, ties, failures, used, changed)
     names, points = logic_cells(design, macros)
-    worst = worst_distances(spares, names, points, arguments.max_distance)
+    left = {name: spare for name, spare in spares.items() if name not in used}
+    worst = worst_distances(left, names, points, arguments.max_distance)
+    if changes:
+        lines.append("%d pins of %d cells as the change table %s gives them; %d spares used: %s" % (
+            len(changes), len({row["cell"] for row in changes}), arguments.table, len(used), ", ".join(used)))
+        lines.append("")
 
     # counts by class and region
     regions = sorted(design["regions"]) + ["none"]
@@ -347,8 +400,9 @@ def main():
     lines.append("")
 
     # distance from logic to the nearest spare of each class
-    lines.append("Largest straight-line distance, centre to centre, from a logic cell to the nearest spare of each "
-                 "class (limit %.1f um)" % arguments.max_distance)
+    lines.append("Largest straight-line distance, centre to centre, from a logic cell to the nearest %sspare of each "
+                 "class (%s)" % ("unused " if changes else "", "reported, no limit" if changes else
+                                 "limit %.1f um" % arguments.max_distance))
     header = ["class", "um", "logic cell", "nearest spare", "cells beyond"]
     rows = []
     for kind, _ in CLASSES:
@@ -358,7 +412,7 @@ def main():
             continue
         distance, cell, spare, beyond = worst[kind]
         rows.append([kind, "%.2f" % distance, cell, spare, str(beyond)])
-        if distance > arguments.max_distance:
+        if distance > arguments.max_distance and not changes:
             failures.append("class %s: %s is %.2f um from the nearest %s spare %s, more than %.1f um" % (
                 kind, cell, distance, kind, spare, arguments.max_distance))
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
