@@ -62,7 +62,7 @@ fills again. No start cell moved or was removed or resized.
 The router left no marker. The sign-off counts 448 nets rerouted, of
 which the ECO made or unrouted 172 (138 tie nets, 20 link nets and the
 14 start nets that gained a link buffer); the other 276 are nets whose
-wires the incremental route moved, which this record did not trace.
+wires the incremental route moved, two of which the last section traces.
 The scan plan took six segments of 378 to 392 flops; chains 0, 1, 3 and
 6 hold 1,279 flops and chains 2, 4, 5 and 7 1,264 to 1,266. The four
 links between clock trees had 47.6 to 99.9 ps of hold at the fast shift
@@ -130,16 +130,17 @@ Before and after
      - 1,658 flops
      - 1,279 flops
 
-The worst setup path at SS is the same detector path at +17.38 ps. At
-TT and FF the worst is an east output port path, which lost 5.2 and 3.9
-ps (``eq_data[221]``, +150.0 ps at TT, against ``eq_data[110]`` at
-+155.3 ps at 3.0); the output strip holds five spare clusters and their
-tie nets next to the port nets, and no other cause was traced. Hold at
-FF moved by +0.1 ps. The VSS drop fell from 2.82% to 2.56% at the same
-register (``u_back/u_replay/read_data[17]``) with the same supply nets
-and an unchanged VDD drop; the cause of the change was not traced. The
-densities are from the floorplan check on the ECO's own database without
-fill and on its first stage, the 3.0 database with the fillers removed.
+The worst setup path at SS is the same detector path at +17.38 ps. At TT
+and FF the worst is an east output port path, which lost 5.2 and 3.9 ps
+(``eq_data[221]``, +150.0 ps at TT, against ``eq_data[110]`` at +155.3
+ps at 3.0). Its flop's output net was rerouted around a new scan link,
+as traced in the last section. Hold at FF moved by +0.1 ps. The VSS drop
+fell from 2.82% to 2.56% at the same register
+(``u_back/u_replay/read_data[17]``) with the same supply nets and an
+unchanged VDD drop, because the solver meshes the rail under the new
+fill differently (last section). The densities are from the floorplan
+check on the ECO's own database without fill and on its first stage, the
+3.0 database with the fillers removed.
 
 Scan links
 ----------
@@ -231,3 +232,135 @@ with an empty HOME:
 
 .. image:: r23_spare.png
    :alt: the 3.1 layout with each spare cluster ringed and the new scan links drawn
+
+Causes of the VSS drop and east output changes
+----------------------------------------------
+
+The worst VSS point of both sign-offs is the pin of
+``u_back/u_replay/read_data[17]`` at (88.75, 36.72) um. It lies on a
+segment of rows 127 and 128 that ends at x = 89.48 um, and the M1 and M2
+follow-pin rail of that segment reaches M8 only through the stacks at
+x = 79.11 and 84.51 um. The register is 4.2 um past the last stack, and
+on the same stub three clock buffers (``clk_macro_buffer_0``,
+``clk_macro_buffer_1``, ``clkbuf_leaf_4__1292_``) draw 88 of its 94 uA.
+Nothing in this supply path differs between r21 and r23. The SPECIALNETS
+sections of the two routed DEFs are equal line for line, the sources and
+layer resistances of the VSS script are equal, no logic cell on the stub
+moved, and each of its cells is given the same power (66.0 uW together).
+
+The fill differs. The ECO filled row 128 again from the end of
+``spare_c21_and0`` (x = 84.456 um), so the fillers from there to
+x = 85.75 um stand one site (0.054 um) east of their 3.0 places. In the
+solver's output its M1 nodes on the rail stand at the cell pins, fillers
+included (read from the node positions, not from its source), and east
+of the stack they moved with the fill (84.546, 84.762 um and on
+in r21, 84.510, 84.726 um and on in r23), which changes the modelled M1
+to M2 vias along the stub. The sign-off's VSS script was run again by
+openroad on both sign-off databases with the fillers deleted after
+reading, and on the 3.1 database with the cells of cluster c21 deleted.
+
+.. list-table:: VSS drop at ``read_data[17]``
+   :header-rows: 1
+
+   * - Database
+     - Fillers
+     - Drop
+   * - 3.0 (r21)
+     - kept
+     - 19.7 mV (2.82%)
+   * - 3.0 (r21)
+     - deleted
+     - 19.8 mV (2.83%)
+   * - 3.1 (r23)
+     - kept
+     - 17.9 mV (2.56%)
+   * - 3.1 (r23)
+     - deleted
+     - 19.8 mV (2.83%)
+   * - 3.1 (r23), cluster c21 deleted
+     - kept
+     - 17.9 mV (2.56%)
+
+Without fillers both layouts give the same drop at the same register,
+and deleting the spare cluster beside it does not move the figure. The
+fall to 2.56% is therefore a change in how the solver meshes the rail
+under the new fill, not in the grid or the currents, and 3.1 gained no
+real margin. The VSS drop of both layouts is 2.83% with the fillers left
+out.
+
+Two of the 315 output ports, ``eq_data[221]`` and ``eq_data[16]``, lost
+more than 1 ps of setup at TT in func. The others moved by -0.8 to +1.8
+ps, most by about +1.1 ps, because the capture reference of clk_core
+changed from ``u_back/u_replay/read_data[49]`` to
+``u_front/u_input/word_data[165]``, which arrives 1.1 ps later. The
+launch clocks of both paths are unchanged (214.1 and 214.2 ps at the
+flops). The loss lies in the net from the flop's QN to the output
+inverter, and both of these nets are among the 276 moved nets. The port
+nets kept their length (64.9 and 88.6 um) and their capacitance to
+within 0.05 fF.
+
+.. list-table:: East output paths, setup at TT in func, r21 against r23
+   :header-rows: 1
+
+   * - Figure
+     - ``eq_data[221]``, 3.0
+     - ``eq_data[221]``, 3.1
+     - ``eq_data[16]``, 3.0
+     - ``eq_data[16]``, 3.1
+   * - slack
+     - +190.1 ps
+     - +150.0 ps
+     - +186.8 ps
+     - +177.1 ps
+   * - QN net (``_0795_``, ``_0590_``)
+     - 53.7 um, 31 vias
+     - 89.2 um, 55 vias
+     - 44.8 um, 18 vias
+     - 54.0 um, 38 vias
+   * - QN net capacitance (SPEF, TT)
+     - 9.30 fF
+     - 16.60 fF
+     - 9.41 fF
+     - 11.35 fF
+   * - clock to QN
+     - 95.4 ps
+     - 115.1 ps
+     - 95.9 ps
+     - 102.2 ps
+   * - QN wire to the inverter
+     - 5.7 ps
+     - 19.1 ps
+     - 5.5 ps
+     - 8.2 ps
+   * - arrival at the port
+     - 391.5 ps
+     - 432.7 ps
+     - 394.8 ps
+     - 405.6 ps
+
+The flop of ``eq_data[221]`` sits at the east edge (163.4, 55.1) um, and
+its inverter ``_2202_`` and buffer ``output514`` 34 um west at (129.9,
+72.6) um, beside those of ``eq_data[16]`` at x = 124.6 um. The new link
+net ``scanbal_12_2_y`` (from ``scanbal_12_2`` at (104.4, 69.9) um to the
+SI of ``u_back/u_codeq/keys[28][4]`` at x = 149.2 um) runs east along
+y = 70.1 to 71.7 um on M2, M4 and M6 through the rows of these output
+cells. It is the only new net with wires in the box x = 122 to 138 um,
+y = 68 to 76 um around them, which also holds the start nets of two
+links (``u_back/_0798_``, ``u_back/_0801_``) and 165 of the 276 moved
+nets. The tracks of the last legs of ``_0795_`` into ``_2202_`` are now
+held by other moved nets (``_0590_``, ``_0598_``, ``_0775_``,
+``eq_data[26]``, ``net1556``, ``u_back/_0851_``), and its new route
+climbs on M7 and M5 to y = 89.4 um and comes back down on M3 to M5. The
+timer counts the net's coupling (3.9 fF in r21, 9.4 fF in r23) as load,
+so the loss is the longer wire and not crosstalk. At SS the same path
+fell from +104.7 to +47.4 ps, still above the detector path at +17.4 ps.
+
+The timing figures come from the sign-off's TT timing script run again
+by openroad on both databases with a report of these paths added, and
+equal those of ``sta.tsv``. The step of the detailed route that first
+moved ``_0795_`` was not traced, because its log gives only the marker
+counts (294 after the first pass and 0 at the end). Shift mode was not
+compared. The hold of these port paths rose (by 38.7 ps at TT for
+``eq_data[221]``) and was not examined further. That the solver places
+its M1 nodes at the cell pins is read from the node positions in its
+current report, not from its source.
