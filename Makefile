@@ -105,13 +105,14 @@ ci-flow:
 	$(MAKE) early
 
 # the whole sign-off, outside CI: every stage from the sources to GDS, the
-# sign-off command and the project's own checks, for all four releases; a failure is the next work
+# sign-off command and the project's own checks, for all six releases; a failure is the next work
 signoff:
 	$(MAKE) signoff-base
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-compact
 	$(MAKE) signoff-fast
 	$(MAKE) signoff-spare
+	$(MAKE) signoff-eco2
 
 # release 1.0
 signoff-base:
@@ -149,24 +150,27 @@ defs-check-bad:
 	grep ': FAILED$$' $(BUILD)/defs_bad/check.log
 	@echo "defs-check-bad: the comparison fails on a changed digest, as it must"
 
-# What the five releases share is built first, one step at a time (the ECO's routed DEF is the start
-# that 2.0's sign-off holds its ports against, and the 3.0 layout with its SPEF is the start of 3.1);
-# then each release's layout, views, checks and sign-off run as a process of its own on its own cores,
-# with three sign-off threads each
+# What the six releases share is built first, one step at a time (the ECO's routed DEF is the start
+# that 2.0's sign-off holds its ports against, the 3.0 layout with its SPEF is the start of 3.1, and the
+# 3.1 layout with its SPEF that of 3.2); then each release's layout, views, checks and sign-off run as a
+# process of its own on two or three cores of its own, with three sign-off threads each
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
 RECORD_THREADS ?= 14
 RELEASE_THREADS ?= 3
 release_cpus_base := VIEW_CPUS=0-2
-release_cpus_eco1 := LAYOUT_CPUS=3-5 VIEW_CPUS=3-5
-release_cpus_compact := COMPACT_CPUS=6-8 VIEW_CPUS=6-8
-release_cpus_fast := FAST_CPUS=9-11 VIEW_CPUS=9-11
-release_cpus_spare := SPARE_CPUS=12-14 VIEW_CPUS=12-14
-release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare
+release_cpus_eco1 := LAYOUT_CPUS=3-4 VIEW_CPUS=3-4
+release_cpus_compact := COMPACT_CPUS=5-7 VIEW_CPUS=5-7
+release_cpus_fast := FAST_CPUS=8-9 VIEW_CPUS=8-9
+release_cpus_spare := SPARE_CPUS=10-11 VIEW_CPUS=10-11
+release_cpus_eco2 := ECO2_CPUS=12-14 VIEW_CPUS=12-14 COMPARE_CPUS=12-14
+release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare bmrx_eco2
 
 release:
 	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth fast
 	$(MAKE) -j1 $(FAST_DIR)/views/bmrx.spef $(fast_vars) $(fast_view_vars)
+	$(MAKE) -j1 spare-layout eco2-src eco2-synth
+	$(MAKE) -j1 $(SPARE_DIR)/views/bmrx.spef $(spare_layout_vars) $(spare_view_vars)
 	mkdir -p $(release_log)
 	failed=""; \
 	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
@@ -174,9 +178,10 @@ release:
 	$(MAKE) -j1 signoff-compact SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_compact) > $(release_log)/compact.log 2>&1 & compact=$$!; \
 	$(MAKE) -j1 signoff-fast SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_fast) > $(release_log)/fast.log 2>&1 & fast=$$!; \
 	$(MAKE) -j1 signoff-spare SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_spare) > $(release_log)/spare.log 2>&1 & spare=$$!; \
+	$(MAKE) -j1 signoff-eco2 SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_eco2) > $(release_log)/eco2.log 2>&1 & eco2=$$!; \
 	wait $$base || failed="$$failed base"; wait $$eco1 || failed="$$failed eco1"; \
 	wait $$compact || failed="$$failed compact"; wait $$fast || failed="$$failed fast"; \
-	wait $$spare || failed="$$failed spare"; \
+	wait $$spare || failed="$$failed spare"; wait $$eco2 || failed="$$failed eco2"; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
 	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
 	$(MAKE) defs-check defs-check-bad

@@ -232,6 +232,8 @@ def main():
         area = sum((b[2] - b[0]) * (b[3] - b[1]) - sum(overlap(b, k) for k in keepouts) for b in boxes)
         used = 0.0
         for component in cells.values():
+            if fillers.match(component["master"]):
+                continue
             width, height = sizes[component["master"]]
             x = component["x"] + width / 2
             y = component["y"] + height / 2
