@@ -522,3 +522,63 @@ release 3.1") was reviewed in the same way before the ECO was written.
        input pins are tied.
      - The scan check's bad input with a used spare left off a chain
        (``make spare-scan-bad``, run r23).
+
+Metal-only ECO 2 (release 3.2)
+------------------------------
+
+The plan of release 3.2 (plan, section "Metal-only ECO 2 and release
+3.2") was reviewed in the same way before the change table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A control-band cluster holds one AND2 and one AO22, and the next
+       spare of each class lies 11.6 to 16.7 um away. Once ECO 2 uses
+       them, the 3.1 spare check, with its 11.7 um bar and its rule that
+       every spare input is tied, fails on the 3.2 layout.
+     - minor
+     - With the change table given, the spare check compares each used
+       spare's pins with the table, checks the tie nets of the spares
+       left and reports the reach of each class left without a bar. The
+       integration notes give that reach for the next ECO.
+     - ``make eco2-spares`` and its bad input ``make eco2-spares-bad``
+       (two inputs of a used spare swapped), run r25; integration notes,
+       section "Release 3.2".
+   * - M-2
+     - The spare flop's output is QN, so the chain that takes it gains an
+       inversion as well as a flop. A chain listed as inverting at 3.1
+       becomes non-inverting at 1,280 shift cycles, and a flush test
+       built from the 3.1 table fails on it.
+     - minor
+     - The integration notes give the grown chain's length, polarity and
+       shift count, and say that test patterns come from the 3.2
+       netlist.
+     - The shift simulation through every chain on the 3.2 routed
+       netlist (``make eco2-scan``), run r25; the chain table of the
+       integration notes.
+   * - M-3
+     - The sign-off command draws its mutants over the whole RTL from
+       each expression's text and can't be pointed at the new lines, and
+       a second mutant phase would take CI well past its aim.
+     - minor
+     - The verification document names the bench case that covers each
+       new term, with the coverage of the new lines and branches.
+       bmrx_eco2's bench, coverage and mutants run in make signoff.
+     - The coverage and mutant checks of bmrx_eco2 in make signoff and
+       the release run; CI time in the README.
+   * - M-4
+     - The new flop captures the held APB write data through a select
+       made from spares, and a select that the crossing check can't read
+       as qualified would show only after routing.
+     - minor
+     - The logic checks run on the first ECO database include crossings.
+     - The crossings check of bmrx_eco2 on the first ECO database
+       (``make eco2-early``, run r25: frozen, structure, crossings, equiv
+       and rtl passed) and in the release run.

@@ -328,16 +328,16 @@ an access after the reset.
    * - 0x018
      - LOOP_CFG
      - RW
-     - [2:0] SETTLE, [6:4] DEADBAND, [15:8] DEFAULT_GAIN
-     - 2, 2, 0x68
-     - steps before the onset code is fixed, deadband shift, gain code for an invalid cache entry
-     - 1.0
+     - [2:0] SETTLE, [6:4] DEADBAND, [7] CACHE_HOLD, [15:8] DEFAULT_GAIN
+     - 2, 2, 0, 0x68
+     - steps before the onset code is fixed, deadband shift, 1 keeps slot ends from writing the cache, gain code for an invalid cache entry
+     - 1.0, [7] 3.2
    * - 0x01C
      - REVISION
      - RO
      - [15:8] MAJOR, [7:0] MINOR
-     - 0x00000101
-     - release of the block, 1.1; at 1.0 this address is not in the table
+     - 0x00000102
+     - function of the block, 1.2 at release 3.2 and 1.1 at 1.1 to 3.1 (0x00000101); at 1.0 this address is not in the table
      - 1.1
    * - 0x020
      - STATUS
@@ -438,7 +438,11 @@ treats it as 1.1. Release 3.0 is the 1.1 function with clk_core at 1.25
 GHz (800 ps). It has the registers, latencies (LAT 7 cycles) and D_MIN
 (104) of 1.1, cycle for cycle, and reads 0x00000101 too. Every time that
 this document gives in core cycles stays the same number of cycles at
-3.0 and is 10% shorter in ns.
+3.0 and is 10% shorter in ns. Release 3.1 is 3.0 with spare cells and
+reads 0x00000101. Release 3.2 (function 1.2) adds CACHE_HOLD and reads
+0x00000102. With CACHE_HOLD at 0 every port and register of 3.2 behaves
+exactly as at 3.1, cycle for cycle, apart from the REVISION read. At
+1.0 to 3.1 bit 7 of LOOP_CFG reads 0 and ignores writes.
 
 Counters
 --------
@@ -527,6 +531,15 @@ end of a slot with a burst the block writes the entry with VALID set
 (the write-back). At the end of a slot without an onset it writes the
 whole entry as 0.
 
+With CACHE_HOLD (LOOP_CFG[7], release 3.2) at 1 no slot end writes the
+cache, so every entry keeps what the clear and CACHE_CMD wrote into it.
+The bit is read in the cycle in which the write-back would be served, not
+at the wake, and a write of it takes effect in the cycle after the core
+performs it. The seed read at each wake, MISSED, BURSTS and LATE_DROPS
+behave as with the bit at 0, since the slot end still reaches the
+counters. Software sets the bit to keep calibrated entries while it
+characterizes the link and clears it to let slot ends write again.
+
 Where requests meet
 -------------------
 
@@ -543,6 +556,9 @@ Where requests meet
    * - APB cache read and a write-back to the same source
      - The read returns the entry as it is when the port serves it, after
        a write-back that is requested in the same cycle.
+   * - A write-back while CACHE_HOLD is 1
+     - Nothing is written, and in that cycle the port serves a seed read
+       or an APB cache access as if no write-back were requested.
    * - APB cache access and a seed read of the same source
      - The seed read is served first. An APB write served before the seed
        read is seen by the seed.

@@ -1057,3 +1057,151 @@ or not (design review, row S-1). The structure check flags nothing of the
 spares, since their outputs are open, and needs no [[allow]] entry.
 Goals: period at most 0.80001 ns, no start cell moved, hold at FF of at
 least +9 ps in both modes, and setup met at every corner as at 3.0.
+
+Metal-only ECO 2 and release 3.2
+--------------------------------
+
+Every slot end writes its source's cache entry back, and a slot that ends
+without an onset writes an invalid entry, so the next slot of that source
+starts from DEFAULT_GAIN. System software calibrates entries at bring-up
+and during characterization and must be able to keep them. Release 3.2
+(function 1.2) adds LOOP_CFG[7] CACHE_HOLD for that, and REVISION reads
+0x00000102 (interface specification, sections "Registers" and "Cache
+entry"). The change is made in metal alone on the routed 3.1 database,
+from its spares, as on a block whose base layers are already on masks.
+Pins, LEF, outline, base layers and clock structure are 3.1's, and
+releases 1.0 to 3.1 keep rebuilding their routed DEFs byte for byte.
+
+Sources
+~~~~~~~
+
+The RTL, bench, model and design-file changes are patches in eco/eco2/,
+applied after ECO 1's patches and the grade's (``make eco2-src``). In the
+RTL the register file holds the new bit with the other LOOP_CFG fields,
+its read view gives it at bit 7 (so the byte merge of a LOOP_CFG write
+keeps it under a clear strobe 0), and the cache gates the write-back
+request with it at the port arbiter only: ``wb_write = wb_req &&
+!wb_hold`` replaces ``wb_req`` in the seed and APB grants and in the port
+select, while the counters keep the ungated request. The 3.2 sources are
+synthesized with the grade's script and settings (``make eco2-synth``,
+39,355 cells, one register more than 3.0), and that netlist is the
+sign-off's files.synth, to which the equivalence check compares the ECO
+database. ``make eco2-compare`` runs the 3.2 RTL against the 3.1 RTL in
+lockstep with CACHE_HOLD at 0 and compares every output in every cycle,
+with REVISION's read data the one difference, checked exactly.
+
+Counting the change
+~~~~~~~~~~~~~~~~~~~
+
+The change was counted on the routed 3.1 netlist before the ECO was
+scripted. The nets it needs exist:
+
+.. list-table:: Nets of the 3.1 netlist that the change uses
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Where it comes from
+   * - ``u_regs/_0564_``
+     - a LOOP_CFG write is performed, core reset low
+     - enable of the settle, deadband and default_gain registers
+   * - ``u_regs/_0562_``
+     - no LOOP_CFG write, core reset low
+     - hold term of the same registers
+   * - ``u_regs/_0441_``
+     - merged write data bit 7 (strobe 0 ? write data : read view)
+     - OAI22 of the byte merge
+   * - ``u_regs/_0196_``
+     - inverted read view bit 7
+     - feeds access_rdata[7] and the merge of bit 7
+   * - ``u_regs/_0117_``
+     - the access word is not LOOP_CFG
+     - word decode
+   * - ``u_regs/_0111_``
+     - the access word is not REVISION
+     - word decode, an input of the read view of bits 0 and 8
+   * - ``u_regs/_0136_``, ``u_regs/_0143_``
+     - inverted read view bits 0 and 1
+     - AND5 of the read terms
+   * - ``_1191_`` (QN of ``wb_req``), ``_1310_``
+     - write-back request inverted and true
+     - the detector's wb_req register and an inverter that serves both
+       the cache and the MISSED counter
+
+The request's loads at the arbiter (``_1756_`` of the seed grant,
+``remap7975`` of the port select, ``u_cache/_043_`` of the APB grant and
+the macro enables, ``u_cache/u_sram/_091_`` of the data select) are
+moved to the gated request. Its load at the counters (``u_regs/_1506_``
+behind the shared inverter) stays on the ungated one. Setup slack through
+these points was +113 ps or more at SS on the 3.1 sign-off parasitics,
+so one or two gates in series fit. Every spare class that the change
+needs stands in cluster c57 of the control band, within 8 um of the
+nets, which the change takes whole:
+
+.. list-table:: Spares used (change table eco/eco2/gate_change.tsv)
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Role
+   * - spare_c57_flop0
+     - SDFHx1 RVT
+     - CACHE_HOLD register, output QN
+   * - spare_c57_inv0
+     - INVx1 RVT
+     - CACHE_HOLD true
+   * - spare_c57_sel0
+     - AO22x1 RVT
+     - next state, merged bit 7 on a LOOP_CFG write, otherwise hold, 0 in
+       reset
+   * - spare_c57_oai0, spare_c57_inv1
+     - OAI21xp5 RVT, INVx2 SLVT
+     - read view bit 7 with CACHE_HOLD at LOOP_CFG
+   * - spare_c57_and0
+     - AND2x2 RVT
+     - read view bit 1 with the REVISION term
+   * - spare_c57_nand1
+     - NAND2xp5 SLVT
+     - gated request, inverted, for the grants and the port select
+   * - spare_c57_nor1
+     - NOR2xp67 SLVT
+     - gated request, true, for the data select
+
+REVISION loses its term in bit 0 by tying input E of the read view's
+AND5 (``u_regs/_0861_``) to the cluster's tie-high net, and gains it in
+bit 1 through spare_c57_and0. Eight spares, one of them a flop, change
+37 pins. The plan's estimate of about a dozen cells held.
+
+The spare flop
+~~~~~~~~~~~~~~
+
+The flop is a clk_core register of the ungated schedule, cache and APB
+logic, so its clock pin goes to the ungated leaf net
+``clknet_leaf_4_clk_core_ungated5909`` of the control band, which also
+clocks the BURSTS counter beside it. Its scan enable goes to that
+counter's scan enable net. It joins chain 1 between ``bursts[3]`` and
+``bursts[4]``, 0.8 um of wire from both, so chain 1 grows from 1,279 to
+1,280 flops and, since the flop's output is QN, from inverting to
+non-inverting. The frozen check's clock_tree item lists the flop under
+except, as the tree's one new sink.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco2`` reads the routed 3.1 database with its hand-off SPEF,
+moves each pin of the change table after checking that it holds the net
+the table gives before, destroys the wires of the 22 changed nets,
+routes them again incrementally and finishes with the router's check and
+an extraction (flow/eco2_edit.tcl, eco2_route.tcl, eco2_finish.tcl). No
+cell is added, removed, resized or moved, and the fill stays. A timing
+repair on a path through a used spare would use further spares of the
+cluster (buffers, hold cells); none was needed.
+
+Goals
+~~~~~
+
+bmrx_eco2 holds the period at 0.80001 ns, cells added, removed, resized
+and moved at 0, and hold at FF at +9 ps or more in func and shift, with
+setup met at every corner in both modes. Its frozen check keeps ports,
+pins, pin order, outline, base layers and clock tree, with the used
+spare flop as the one exception.
