@@ -2,7 +2,9 @@
 """Picture of a routed layout with its spare cells and new scan links marked.
 
 Macros are light green, standard cells grey, region outlines white, spare cells red with a ring
-around each cluster, and the scan link cells blue with a line along each link's buffers.
+around each cluster, and the scan link cells blue with a line along each link's buffers. With a change
+table, the spares that it uses are green and each other cell whose pin it moves is magenta, joined to
+the used spares' centre by a line.
 """
 import argparse
 import os
@@ -62,7 +64,18 @@ def main():
     parser.add_argument("--scale", type=float, default=10.0, help="pixels per um")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--link-prefix", default="scanbal_")
+    parser.add_argument("--table", help="change table of a metal-only ECO")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this window of the die, in um")
     arguments = parser.parse_args()
+
+    used, touched = set(), set()
+    if arguments.table:
+        with open(arguments.table) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    cell = line.split("\t")[0]
+                    (used if cell.startswith(arguments.spare_prefix) else touched).add(cell)
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef")
     lefs = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % tag) for tag in ("R", "L", "SL")]
@@ -91,6 +104,7 @@ def main():
 
     spares = []
     links = defaultdict(list)
+    marked = {}
     pattern = re.compile(r"^\s*- (\S+) (\S+)(?:\s+\+ SOURCE \S+)?\s+\+ (?:PLACED|FIXED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
     for match in pattern.finditer(components.group(1)):
         name, master = unescape(match.group(1)), match.group(2)
@@ -100,7 +114,10 @@ def main():
         w, h = sizes[master]
         if master.startswith("fake"):
             fill(x, y, w, h, (170, 220, 140))
-        elif name.startswith(arguments.spare_prefix):
+            continue
+        if name in used or name in touched:
+            marked[name] = (x + w / 2, y + h / 2, w, h)
+        if name.startswith(arguments.spare_prefix):
             spares.append((name, x + w / 2, y + h / 2, w, h))
         elif name.startswith(arguments.link_prefix):
             links[name[len(arguments.link_prefix):].split("_")[0]].append((x + w / 2, y + h / 2, w, h))
@@ -135,9 +152,34 @@ def main():
         for step in range(360):
             angle = numpy.radians(step)
             fill(cx + radius * numpy.cos(angle) - 0.1, cy + radius * numpy.sin(angle) - 0.1, 0.25, 0.25, (255, 200, 60))
-    write_png(arguments.png, image)
-    print("spare_picture: %d spare cells in %d clusters, %d scan links, %dx%d pixels" % (
-        len(spares), len(clusters), len(links), width, height))
+
+    # the change: lines from the used spares' centre to each touched cell, then the cells
+    missing = sorted((used | touched) - set(marked))
+    if missing:
+        sys.exit("spare_picture: the table names cells that %s lacks: %s" % (arguments.def_file, ", ".join(missing[:4])))
+    if used:
+        cx = sum(marked[name][0] for name in used) / len(used)
+        cy = sum(marked[name][1] for name in used) / len(used)
+        for name in touched:
+            x2, y2 = marked[name][:2]
+            steps = int(max(abs(x2 - cx), abs(y2 - cy)) * scale) + 1
+            for step in range(steps + 1):
+                fill(cx + (x2 - cx) * step / steps - 0.05, cy + (y2 - cy) * step / steps - 0.05, 0.1, 0.1,
+                     (230, 90, 230))
+        for name in touched:
+            x, y, w, h = marked[name]
+            fill(x - w / 2, y - h / 2, max(w, 0.4), max(h, 0.4), (230, 90, 230))
+        for name in used:
+            x, y, w, h = marked[name]
+            fill(x - w / 2, y - h / 2, max(w, 0.4), max(h, 0.4), (60, 255, 90))
+
+    if arguments.window:
+        x1, y1, x2, y2 = arguments.window
+        image = image[max(height - int(y2 * scale), 0):height - int(y1 * scale), int(x1 * scale):int(x2 * scale)]
+    write_png(arguments.png, numpy.ascontiguousarray(image))
+    print("spare_picture: %d spare cells in %d clusters, %d scan links, %d used spares, %d cells touched, "
+          "%dx%d pixels" % (len(spares), len(clusters), len(links), len(used), len(touched),
+                            image.shape[1], image.shape[0]))
 
 
 if __name__ == "__main__":
