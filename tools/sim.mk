@@ -15,11 +15,13 @@ RTL_DIR ?= rtl
 
 .PHONY: bench-four-state xprop xprop-bad
 
-# every run of design.json; a run passes on exit 0, no error line and BENCH PASS last
+# every run of design.json, or those that BENCH_MATCH picks; a run passes on exit 0, no error line and
+# BENCH PASS last
 bench-four-state:
 	mkdir -p $(SIM_OUT)/bench
 	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
-		> $(SIM_OUT)/bench/runs.txt
+		$(if $(BENCH_MATCH),| grep -e '$(BENCH_MATCH)') > $(SIM_OUT)/bench/runs.txt
+	test -s $(SIM_OUT)/bench/runs.txt || { echo "bench: no run of $(DESIGN_JSON) matches '$(BENCH_MATCH)'"; exit 1; }
 	failed=0; \
 	while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
