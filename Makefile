@@ -87,8 +87,9 @@ early: $(PNR_DIR)/3_place.odb
 # the function checks of 1.0 and of the 1.1 bench on the 3.0 sources, and the flow through placement
 # with its checks, run side by side, the flow at a lower priority; the sign-off runs take eight threads
 # on CI's four cores, since with four the mutant model was built only after the coverage model, one
-# after the other on one core each. The long burst-count runs and the other own checks run in make
-# signoff, to keep CI within its 20 minutes
+# after the other on one core each. Of the 3.2 bench CI runs only the run with the CACHE_HOLD test, in
+# the simulator; the whole 3.2 bench, its coverage and mutants, the long burst-count runs and the
+# other own checks run in make signoff, to keep CI within its 20 minutes
 CI_CHECK_THREADS ?= 8
 
 ci:
@@ -98,6 +99,7 @@ ci-flow-low:
 	nice -n 10 $(MAKE) ci-flow THREADS=4
 
 ci-flow:
+	$(MAKE) bench-eco2-hold
 	$(MAKE) place
 	$(MAKE) check-floorplan check-placed check-placed-bad
 	$(MAKE) scan
