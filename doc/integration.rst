@@ -427,6 +427,188 @@ project's scan and floorplan checks exempt a spare flop only while its
 clock, scan enable and scan input pins are tied, so a used spare that
 is left off every chain fails both.
 
+Release 3.2
+-----------
+
+Release 3.2 is function 1.2 of the 1.25 GHz grade: release 3.1 with
+LOOP_CFG[7] CACHE_HOLD, which keeps slot ends from writing the source
+cache, and REVISION reading 0x00000102 (interface specification,
+sections "Registers" and "Cache entry"). It was made by a metal-only ECO
+on the routed 3.1 database from eight of its spares (plan, section
+"Metal-only ECO 2 and release 3.2"). A top that takes 3.1 takes 3.2 in
+the same spot with the timing views of ``views/3.2``. The figures below
+are from the sign-off of bmrx_eco2 and the project's own checks in run
+r25.
+
+What 3.2 keeps
+~~~~~~~~~~~~~~
+
+With CACHE_HOLD at 0, every port and register behaves exactly as at
+3.1, cycle for cycle, apart from the REVISION read, so software written
+for 3.1 runs unchanged. Pins, their order, the LEF abstract
+(``views/3.2/bmrx.lef`` equals ``views/3.1/bmrx.lef`` but for its note
+line), the outline, the supply pins and feed, every cell with its place
+and the fill, and the clock trees are 3.1's. The sign-off of 3.2 holds
+ports, pins, pin order, outline, base layers and clock tree equal to the
+routed 3.1 database, with the used spare flop as the clock tree's one
+new sink. No cell was added, removed, resized or moved.
+
+Masks
+~~~~~
+
+``make eco2-masks`` compares the 3.1 and 3.2 GDS layer by layer (run
+r25). The ECO makes 12 masks again: M2 to M7 and the vias V1 to V6. Every
+base layer (well, fin, gate, gate cut, active, the local interconnects,
+V0, the selects and the threshold-voltage layers), M1, M8, M9 and V7,
+V8 are unchanged.
+
+.. list-table:: Layers of the 3.2 GDS that differ from 3.1's (run r25)
+   :header-rows: 1
+
+   * - Layer
+     - Differing shapes
+     - Layer
+     - Differing shapes
+   * - M2
+     - 561
+     - V1
+     - 85
+   * - M3
+     - 584
+     - V2
+     - 226
+   * - M4
+     - 230
+     - V3
+     - 100
+   * - M5
+     - 97
+     - V4
+     - 41
+   * - M6
+     - 21
+     - V5
+     - 12
+   * - M7
+     - 3
+     - V6
+     - 2
+
+Scan chains of 3.2
+~~~~~~~~~~~~~~~~~~
+
+The CACHE_HOLD register (``spare_c57_flop0``) joins chain 1 between
+``u_regs/bursts[3]`` and ``u_regs/bursts[4]``. Its output is QN, so
+chain 1 grows by one flop and one inversion. A pattern of 3.2 takes
+1,280 shift cycles instead of 1,279, and a flush test built from the 3.1
+chain table fails on chain 1. Test patterns must be generated from the
+3.2 routed netlist (``build/eco2/views/bmrx.v``), whose chain order the
+JSON of ``make eco2-scan`` gives.
+
+.. list-table:: Chains of 3.2 (run r25)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Pattern
+     - At 3.1
+   * - 0, 3, 6
+     - 1,279
+     - inverted
+     - the same
+   * - 1
+     - 1,280
+     - true
+     - 1,279, inverted
+   * - 2, 4, 5
+     - 1,266
+     - true
+     - the same
+   * - 7
+     - 1,264
+     - true
+     - the same
+
+The four crossings between clock trees keep their hold at FF in shift
+(+35.9 ps least), and the new flop's scan path into ``bursts[4]`` has
++29.1 ps of hold at FF in shift.
+
+Spares left
+~~~~~~~~~~~
+
+``views/3.2/bmrx_spares.csv`` lists the 1,056 spares as at 3.1 with a
+column that gives the role of each of the eight used ones. The spares
+of cluster c57 left unused are its AOI21, the RVT NOR2 and NAND2, the
+second flop, both buffers and both hold cells. Cluster c57 holds one cell of
+the AND2, AO22 and OAI21 classes and two inverters, all now used, so
+the reach of those classes grew around it. The next ECO must plan with
+the reach of the spares left, which the spare check reports without a
+bar:
+
+.. list-table:: Largest distance from a logic cell to the nearest unused spare (run r25)
+   :header-rows: 1
+
+   * - Class
+     - 3.1
+     - 3.2
+   * - inverter
+     - 10.72 um
+     - 13.93 um
+   * - AND2
+     - 11.50 um
+     - 13.91 um
+   * - OAI
+     - 11.45 um
+     - 14.29 um
+   * - select (AO22)
+     - 11.35 um
+     - 14.12 um
+   * - NAND2, NOR2, AOI, register, buffer, hold cell
+     - 10.90 to 11.22 um
+     - the same
+
+Figures of 3.2
+~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off of 3.2 (run r25) against 3.1 (run r23)
+   :header-rows: 1
+
+   * - Figure
+     - 3.1
+     - 3.2
+   * - setup at SS / TT / FF, func
+     - +17.4 / +150.0 / +208.5 ps
+     - +17.4 / +150.0 / +208.5 ps
+   * - setup at SS, shift
+     - +5,247.4 ps
+     - +5,247.4 ps
+   * - hold at FF, func and shift
+     - +11.103 ps
+     - +11.103 ps
+   * - mean clk_core arrival at SS / TT / FF
+     - 261.6 / 191.8 / 153.0 ps
+     - 261.6 / 191.8 / 153.0 ps
+   * - static drop, VDD / VSS
+     - 1.63% / 2.56%
+     - 1.63% / 2.56%
+   * - power on the workload
+     - 91.5 mW
+     - 91.5 mW
+   * - cells added, removed, resized, moved
+     - 1,214 added
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 448
+     - 23
+
+The worst paths through the used spares keep +72.5 ps of setup at SS,
+from the held APB word into the CACHE_HOLD register, and +29.1 ps of hold
+at FF, on its scan path (``runs/r25_used_paths.txt``). The top's
+setup margin at SS is the specification's clk_core uncertainty with the
+block's +17.4 ps and its hold margin at FF +11.1 ps in both modes, as at
+3.0 and 3.1. The 3.1 record traces the VSS figure of 2.56% to the fill
+that 3.1 placed, which 3.2 keeps.
+
 Release 2.0
 -----------
 

@@ -768,8 +768,8 @@ layout with 1.0's band and cap and the parasitics of bmrx_fast:
        bmrx_fast, the clock report timed at 800 ps
      - ``make fast-checks-bad``, as for 1.0, the stale SPEF included
    * - ``make defs-check``
-     - the routed DEFs of 1.0, 1.1 and 2.0 against their digests in
-       ``runs/routed_defs.sha256``
+     - the routed DEFs of 1.0, 1.1, 2.0, 3.0 and 3.1 against their
+       digests in ``runs/routed_defs.sha256``
      - ``make defs-check-bad``: the list with one digest changed
 
 The lockstep testbench leaves out counter saturation, the timer's wrap,
@@ -857,3 +857,155 @@ Without the new options the scan check gives the same report, JSON,
 output and exit code as before the new rules on the routed DEFs of 1.0,
 1.1 and 3.0 and on the stitched 1.0 placement. The shift simulation takes the mixed
 chains as they are, since every tree runs on scan_clk in shift mode.
+
+Checks of release 3.2
+---------------------
+
+Release 3.2 adds CACHE_HOLD (LOOP_CFG[7]) and raises REVISION to
+0x00000102. The bench patch (``eco/eco2/tb.patch``) expects bit 7 of
+LOOP_CFG to be read-write and REVISION to read 0x00000102 in every run,
+and the bench's cache model skips a write-back while its copy of
+CACHE_HOLD is set, so the random LOOP_CFG writes of the register and
+reset tests stay checked. The cases come from the 3.2 model, which
+``make eco2-src`` runs into ``build/eco2/src/tests/cases``. Of the twelve
+cases only ``register_access`` changes, since it reads LOOP_CFG back
+after writing every bit. The sign-off command takes at most twelve bench
+runs and 3.1 has twelve, so the new test ``cache_hold`` runs after
+``detector`` in the run ``+test=detector +then=cache_hold`` and starts
+from a reset of all three domains.
+
+.. list-table:: Bench cases of the new terms
+   :header-rows: 1
+
+   * - Term
+     - Test
+     - Check
+   * - CACHE_HOLD access
+     - ``cache_hold``
+     - the bit is set and cleared by writes with byte strobe 0, and kept
+       by writes with every other strobe combination and write data bit
+       7 at the opposite value
+   * - CACHE_HOLD reset
+     - ``cache_hold``
+     - LOOP_CFG reads 0x00006822 after the power-up reset and after a
+       core reset with the bit set; the bit is kept through a scheduler
+       reset and an APB reset
+   * - gate at the cache
+     - ``cache_hold``
+     - with the bit set, entries written by CACHE_CMD are kept through two
+       bursts, a slot without an onset and a burst after it, and an entry
+       of the cache clear stays zero through a burst; every slot after a
+       held slot end is seeded from the calibrated entry, and its
+       east-port words are compared with the bench's reference
+   * - hold cleared
+     - ``cache_hold``
+     - the next burst writes its entry back and the next slot without an
+       onset writes zero
+   * - CACHE_CMD under hold
+     - ``cache_hold``
+     - a CACHE_CMD write and read of a held source return the written
+       entry, which a later burst does not overwrite
+   * - counters under hold
+     - ``cache_hold``
+     - BURSTS, MISSED and LATE_DROPS read 5, 1 and 1 after the held slots
+       and a late descriptor
+   * - time of effect
+     - ``cache_hold``
+     - the bit is set or cleared at 26 offsets from 72 cycles before the
+       last slot cycle to 28 cycles after it; a write completed before
+       the last slot cycle decides the entry, one started more than 17
+       cycles after it does not, and writes after the wake both hold and
+       release a write-back
+   * - REVISION
+     - ``regs``, ``counters_rc``, ``counters_rc_resets``, ``cache_hold``
+     - REVISION reads 0x00000102, and a write to it ends with PSLVERR
+
+A LOOP_CFG write crosses from pclk to clk_core, so the bench can't place
+it in one given core cycle. The test of the time of effect brackets the
+write-back cycle within 18 cycles, as ``cache_race`` does for cache
+accesses, which shows that the bit is read at the write-back and not at
+the wake but not in which exact cycle. The sign-off command draws its
+mutants over the whole RTL and can't be pointed at the new lines (design
+review, row M-3). Two hand mutants of the new lines were built and run on
+``+test=detector +then=cache_hold``: the write-back ungated
+(``wb_write = wb_req``) and CACHE_HOLD reset to 1; both failed with 12
+errors each. A third, the seed and APB grants taking the ungated request
+while the port select takes the gated one, was not tried. The wake gap
+keeps a seed read away from every write-back, and an APB access would
+only wait one core cycle, so that mutant is expected to survive the bench
+and is a listed weakness.
+
+``make eco2-compare`` runs the 3.2 RTL against the 3.1 RTL (3.0's
+sources) in lockstep with three seeds of 800 us each. It compares every
+output in every cycle. The one difference allowed is prdata of a REVISION
+read, which must be exactly 0x00000102 against 0x00000101, so a 3.2 copy
+that still reads 0x00000101 fails too. The stimulus never sets CACHE_HOLD:
+a LOOP_CFG write with byte strobe 0 has bit 7 cleared, and writes without
+strobe 0 carry bit 7 set. A run fails with fewer than three REVISION
+reads, no LOOP_CFG read, no write with bit 7 cleared or none without
+strobe 0.
+
+At 3.2 the spare check takes the change table (``--table``). Each pin
+that the table names must hold the net that it gives after the change,
+the used spares are left out of the tie rules, a tie net may carry a
+pin that the table moved onto it, and the reach of each class is taken
+over the spares left and reported without the 11.7 um bar (design
+review, row M-1). ``scripts/gds_masks.py`` compares two GDS files layer
+by layer after flattening the cells that differ, names each layer from
+the kit's layer map and counts the differing shapes and the polygons of
+their XOR. A layer counts as changed when the XOR is not empty or a text
+differs, so a layer whose shapes were only cut up differently is
+unchanged. It fails on a file that is not a readable GDS and on a layer
+that the map doesn't name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+     - Bad input
+   * - ``make eco2-compare``
+     - the lockstep run of 3.2 against 3.1
+     - ``make eco2-compare-bad``: the write-back held for odd sources with
+       CACHE_HOLD at 0
+   * - ``make eco2-early``
+     - frozen, structure, crossings, equiv and rtl of bmrx_eco2 on the
+       first ECO database, before the detailed route (design review, row
+       M-4)
+     - none of its own; the sign-off command's checks
+   * - ``make eco2-floorplan``
+     - the floorplan check on the routed ECO, fill left out of the
+       densities, the used spare flop on chain 1
+     - in ``make eco2-scan-bad``: a flop left off its chain
+   * - ``make eco2-scan``
+     - the crossing list on the 3.2 layout, the chain check with 1,280
+       flops a chain, and the shift through every chain on the routed
+       netlist
+     - ``make eco2-scan-bad``: an ordinary flop taken off its chain (chain
+       check, floorplan check and shift)
+   * - ``make eco2-spares``
+     - the spare check with the change table
+     - ``make eco2-spares-bad``: two inputs of ``spare_c57_sel0`` swapped
+   * - ``make eco2-list``
+     - the spare list with each used spare's role, built again and
+       compared with ``views/3.2/bmrx_spares.csv``
+     - none: the comparison is a byte compare
+   * - ``make eco2-masks``
+     - the layers of the 3.2 GDS that differ from 3.1's
+     - ``make eco2-masks-bad``: a truncated GDS, and a shape on a layer
+       that the kit's map doesn't name
+   * - ``make eco2-paths``
+     - the worst setup and hold path through each used spare at SS, TT
+       and FF in both modes, on the sign-off SPEFs
+     - none: a report
+   * - ``make eco2-sim``
+     - the four-state reset check and the long burst-count run on the 3.2
+       sources at 0.80001 ns
+     - as for 3.0
+   * - ``make eco2-views``
+     - the views check on the 3.2 views
+     - the fast model with slow delays, and a LEF pin off its edge
+   * - ``make eco2-checks``
+     - clock report, power ratio and SLVT share on the sign-off SPEFs of
+       bmrx_eco2
+     - ``make eco2-checks-bad``, as for 3.0

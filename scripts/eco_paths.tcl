@@ -93,6 +93,7 @@ if {[info exists ::env(ECO_CELLS)]} {
     puts $out [format "%9.1f  %s  %s -> %s" [get_property $path slack] [get_full_name $cell] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+  puts $out ""
 }
 close $out
 report_checks -path_delay $delay -through $outputs -digits 1 -fields {fanout cap slew} > $::env(ECO_REPORT).path
