@@ -171,7 +171,7 @@ release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare bmrx_eco2
 release:
 	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth fast
 	$(MAKE) -j1 $(FAST_DIR)/views/bmrx.spef $(fast_vars) $(fast_view_vars)
-	$(MAKE) -j1 spare-layout eco2-src eco2-synth
+	$(MAKE) -j1 spare-layout
 	$(MAKE) -j1 $(SPARE_DIR)/views/bmrx.spef $(spare_layout_vars) $(spare_view_vars)
 	mkdir -p $(release_log)
 	failed=""; \

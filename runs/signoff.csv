@@ -53,6 +53,24 @@ bmrx_eco1,setup_slack_ns,0.024706
 bmrx_eco1,synth_cells,39850
 bmrx_eco1,timed_endpoints,52882
 bmrx_eco1,wire_length_um,365718
+bmrx_eco2,bench_idle_end_ns,1043.3
+bmrx_eco2,bench_idle_start_ns,421.1
+bmrx_eco2,bench_load_end_ns,2827.3
+bmrx_eco2,bench_load_start_ns,1192.9
+bmrx_eco2,bench_samples_per_cycle,8
+bmrx_eco2,cell_area_um2,7250.08
+bmrx_eco2,core_area_um2,17154.5
+bmrx_eco2,die_area_um2,18335.8
+bmrx_eco2,excepted_endpoints,732
+bmrx_eco2,exceptions,13
+bmrx_eco2,hold_slack_ns,0.011103
+bmrx_eco2,max_delays_ns,0.8
+bmrx_eco2,period_ns,0.8
+bmrx_eco2,power_mw,91.5347
+bmrx_eco2,setup_slack_ns,0.01738
+bmrx_eco2,synth_cells,39346
+bmrx_eco2,timed_endpoints,52887
+bmrx_eco2,wire_length_um,364743
 bmrx_fast,bench_idle_end_ns,1043.3
 bmrx_fast,bench_idle_start_ns,421.1
 bmrx_fast,bench_load_end_ns,2827.3
