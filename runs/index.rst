@@ -233,3 +233,12 @@ corner.
      - 0
      - 0
      - 10,003, 10,016, 10,082, 10,169 and 10,294
+   * - r25
+     - ceedd35 (ECO 2 of 3.2), bench 1ef40ad
+     - metal-only ECO 2 on the routed 3.1 database, routed, GDS, views, bmrx_eco2 logic checks on the first ECO database, sign-off in two parts (layout, timing and logic checks 24 passed; function checks), record written, own checks, masks
+     - +17.4
+     - 0
+     - +11.1 func and shift
+     - 0
+     - 0
+     - 10,294 (60.0%)
