@@ -64,7 +64,7 @@ comparison of the two routed DEFs' nets shows.
    * - router's check, the ECO's own extraction
      - 26 s
    * - GDS
-     - 45 s
+     - 74 s
 
 The logic checks of bmrx_eco2 on the first ECO database, before the
 detailed route (``make eco2-early``), passed: structure (104 s), equiv
@@ -168,7 +168,7 @@ cluster c57, and the used spares were in the 3.1 cell count already.
 Masks
 -----
 
-``make eco2-masks`` compared the 3.1 and 3.2 GDS layer by layer (99 s).
+``make eco2-masks`` compared the 3.1 and 3.2 GDS layer by layer.
 12 of the 44 layers differ, M2 to M7 and V1 to V6, so the ECO makes
 twelve masks again. Every base layer, M1 (whose shapes were cut up
 differently with an empty XOR), V7, V8, M8 and M9 are unchanged:
