@@ -95,7 +95,8 @@ CI_CHECK_THREADS ?= 8
 ci:
 	$(MAKE) -j3 bench-signoff bench-signoff-fast THREADS=$(CI_CHECK_THREADS) ci-flow-low
 
-ci-flow-low:
+# the source copies are made here, once, since the function checks beside the flow read them too
+ci-flow-low: eco2-src
 	nice -n 10 $(MAKE) ci-flow THREADS=4
 
 ci-flow:
