@@ -100,7 +100,7 @@ ci-flow-low: eco2-src
 	nice -n 10 $(MAKE) ci-flow THREADS=4
 
 ci-flow:
-	$(MAKE) bench-eco2-hold
+	$(MAKE) bench-eco2-hold eco2-hold-port eco2-hold-port-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan check-placed check-placed-bad
 	$(MAKE) scan

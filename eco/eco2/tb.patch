@@ -44,7 +44,7 @@
      write_cache(8'h44, {31'h0, 1'b1, 3'h0, 5'd9, 16'h0123, 8'h77});
      read_cache(8'h44, entry);
      if (entry !== cache_model[8'h44]) fail($sformatf("entry 44 reads %h, written %h", entry, cache_model[8'h44]));
-@@ -2356,6 +2357,193 @@
+@@ -2356,6 +2357,233 @@
      $display("FIGURE burst_count_bursts %0d", bursts_driven);
    endtask
  
@@ -231,6 +231,46 @@
 +             held[1][1], written[1][1], held[0][1], written[0][1], either);
 +    if (held[1][1] == 0 || written[1][1] == 0 || held[0][1] == 0 || written[0][1] == 0)
 +      fail("the hold bit was not flipped on both sides of a write-back after the wake");
++
++    // CACHE_CMD reads and writes beside held write-backs. A round's slot starts 0 to 12 core cycles
++    // later against the APB clock than the round before, and the command follows the slot end at
++    // one of four distances, so that commands reach the port before, in and after the cycle of the
++    // write-back; a read gives the kept entry, a written entry remains
++    set_hold(1);
++    for (int round = 0; round < 52; round++) begin
++      logic [7:0] src;
++      logic [63:0] calibrated, fresh;
++      bit cmd_write;
++      src = 8'(8'hC0 + round);
++      cmd_write = round % 3 == 2;
++      calibrated = calibration();
++      fresh = calibration();
++      write_cache(src, calibrated);
++      if (cmd_write) begin
++        apb_write(A_CWLO, fresh[31:0]);
++        apb_write(A_CWHI, fresh[63:32]);
++      end
++      wait_core(round % 13);
++      begin
++        longint start;
++        start = timer + longint'(shadow[2][7:0]) + 150;
++        m = plan_slot(src, start, 2, 8 * (start + rnd(-4, 4)) + rnd(0, 7), rnd(100, 300), rnd(40, 70), 2);
++        sd_push(descriptor(2, start, src));
++      end
++      wait_timer(m.stop - 15 + 4 * (round / 13));
++      apb_write(A_CCMD, cmd_write ? 32'h2 : 32'h1);
++      if (!cmd_write) begin
++        logic [31:0] lo, hi;
++        apb_read(A_CRLO, lo);
++        apb_read(A_CRHI, hi);
++        if ({hi, lo} !== calibrated)
++          fail($sformatf("CACHE_CMD read of %h beside its held write-back gives %h, expected %h", src, {hi, lo}, calibrated));
++      end
++      wait_timer(m.stop + d_active + 40);
++      if (expq.size() != 0) fail($sformatf("%0d expected words of slot %h not seen", expq.size(), src));
++      expect_entry(src, cmd_write ? fresh : calibrated, "after a CACHE_CMD beside its held write-back");
++      cache_model[src] = cmd_write ? fresh : calibrated;
++    end
 +    set_hold(0);
 +    check_counters();
 +  endtask
@@ -238,7 +278,7 @@
    // watchdog
    real watchdog_ns = 200000.0;
  
-@@ -2376,6 +2564,7 @@
+@@ -2376,6 +2604,7 @@
  
    initial begin
      int group, groups;
@@ -246,7 +286,7 @@
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
      xcheck = $test$plusargs("xcheck");
-@@ -2406,9 +2595,16 @@
+@@ -2406,9 +2635,16 @@
        "burst_count": test_burst_count();
        "counters_rc": test_counters_rc();
        "counters_rc_resets": test_counters_rc_resets();
