@@ -572,7 +572,11 @@ The plan of release 3.2 (plan, section "Metal-only ECO 2 and release
        new term, with the coverage of the new lines and branches.
        bmrx_eco2's bench, coverage and mutants run in make signoff.
      - The coverage and mutant checks of bmrx_eco2 in make signoff and
-       the release run; CI time in the README.
+       the release run; CI time in the README. Of three hand mutants of
+       the new lines, the grants taking the ungated write-back request
+       survive the bench and fail the checker bound into the cache unit
+       (``make eco2-hold-port-bad``, commit 89468fb; verification
+       document, section "Checks of release 3.2").
    * - M-4
      - The new flop captures the held APB write data through a select
        made from spares, and a select that the crossing check can't read

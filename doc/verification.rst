@@ -916,6 +916,13 @@ from a reset of all three domains.
        the last slot cycle decides the entry, one started more than 17
        cycles after it does not, and writes after the wake both hold and
        release a write-back
+   * - APB beside a held write-back
+     - ``cache_hold`` and ``make eco2-hold-port``
+     - 52 CACHE_CMD commands (two reads to one write) started at 52
+       different distances from the slot end, one core cycle apart
+       against the APB clock: a read gives the kept entry and a written
+       entry remains; the bound checker sees each command that waits in
+       the cycle of a held write-back served in that cycle
    * - REVISION
      - ``regs``, ``counters_rc``, ``counters_rc_resets``, ``cache_hold``
      - REVISION reads 0x00000102, and a write to it ends with PSLVERR
@@ -930,10 +937,25 @@ review, row M-3). Two hand mutants of the new lines were built and run on
 ``+test=detector +then=cache_hold``: the write-back ungated
 (``wb_write = wb_req``) and CACHE_HOLD reset to 1; both failed with 12
 errors each. A third, the seed and APB grants taking the ungated request
-while the port select takes the gated one, was not tried. The wake gap
-keeps a seed read away from every write-back, and an APB access would
-only wait one core cycle, so that mutant is expected to survive the bench
-and is a listed weakness.
+while the port select takes the gated one, survives the bench: the wake
+gap keeps a seed read away from every write-back, and an APB cache
+command that reaches the port in the cycle of a held write-back only
+waits one core cycle, which the bench can't see through the clock
+crossing. The bench's CACHE_CMD reads and writes beside held write-backs
+give the same entries either way. That mutant got a better test: ``make
+eco2-hold-port`` runs ``+test=detector +then=cache_hold`` on the 3.2 RTL
+with a checker bound into the cache unit
+(``tests/hold_port/bmrx_hold_port_check.sv``). In each cycle of a held
+write-back outside the clear, a waiting seed read must be granted and a
+waiting APB command done in the next cycle; the run must hold at least
+one such meeting. On the working build of commit 89468fb, two APB
+commands met a held write-back and both were served in that cycle (no
+seed read met one, as the wake gap keeps them apart). ``make
+eco2-hold-port-bad`` builds the third mutant in a copy: the bench passes
+it and the checker fails it with two commands not served, and a run
+without slots (``+test=regs``) fails for want of a meeting. The checker
+reads RTL names, so it runs on the RTL and not on the netlists, and the
+bench alone still passes that mutant.
 
 ``make eco2-compare`` runs the 3.2 RTL against the 3.1 RTL (3.0's
 sources) in lockstep with three seeds of 800 us each. It compares every
