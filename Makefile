@@ -155,19 +155,24 @@ defs-check-bad:
 
 # What the six releases share is built first, one step at a time (the ECO's routed DEF is the start
 # that 2.0's sign-off holds its ports against, the 3.0 layout with its SPEF is the start of 3.1, and the
-# 3.1 layout with its SPEF that of 3.2); then each release's layout, views, checks and sign-off run as a
-# process of its own on two or three cores of its own, with three sign-off threads each
+# 3.1 layout with its SPEF that of 3.2); then the releases' layouts, views, checks and sign-off runs go in
+# three lanes of five cores, each lane running two releases one after the other with four sign-off
+# threads. A sign-off run holds about 5.5 GB and its model builds more, and six side by side ran out of
+# the machine's 47 GB (run r26), so at most three run at once.
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
 RECORD_THREADS ?= 14
-RELEASE_THREADS ?= 3
-release_cpus_base := VIEW_CPUS=0-2
-release_cpus_eco1 := LAYOUT_CPUS=3-4 VIEW_CPUS=3-4
-release_cpus_compact := COMPACT_CPUS=5-7 VIEW_CPUS=5-7
-release_cpus_fast := FAST_CPUS=8-9 VIEW_CPUS=8-9
-release_cpus_spare := SPARE_CPUS=10-11 VIEW_CPUS=10-11
-release_cpus_eco2 := ECO2_CPUS=12-14 VIEW_CPUS=12-14 COMPARE_CPUS=12-14
+RELEASE_THREADS ?= 4
+release_cpus_eco2 := ECO2_CPUS=0-4 VIEW_CPUS=0-4 COMPARE_CPUS=0-4
+release_cpus_base := VIEW_CPUS=0-4
+release_cpus_spare := SPARE_CPUS=5-9 VIEW_CPUS=5-9
+release_cpus_eco1 := LAYOUT_CPUS=5-9 VIEW_CPUS=5-9
+release_cpus_fast := FAST_CPUS=10-14 VIEW_CPUS=10-14
+release_cpus_compact := COMPACT_CPUS=10-14 VIEW_CPUS=10-14
 release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare bmrx_eco2
+# $(1) the release's short name: its sign-off and checks, logged, and its name noted on a failure
+release_one = $(MAKE) -j1 signoff-$(1) SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_$(1)) \
+  > $(release_log)/$(1).log 2>&1 || echo $(1) >> $(release_log)/failed
 
 release:
 	$(MAKE) -j1 route views eco1 fast-src fast-sdc fast-synth fast
@@ -175,18 +180,13 @@ release:
 	$(MAKE) -j1 spare-layout
 	$(MAKE) -j1 $(SPARE_DIR)/views/bmrx.spef $(spare_layout_vars) $(spare_view_vars)
 	mkdir -p $(release_log)
-	failed=""; \
-	$(MAKE) -j1 signoff-base SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_base) > $(release_log)/base.log 2>&1 & base=$$!; \
-	$(MAKE) -j1 signoff-eco1 SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_eco1) > $(release_log)/eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) -j1 signoff-compact SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_compact) > $(release_log)/compact.log 2>&1 & compact=$$!; \
-	$(MAKE) -j1 signoff-fast SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_fast) > $(release_log)/fast.log 2>&1 & fast=$$!; \
-	$(MAKE) -j1 signoff-spare SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_spare) > $(release_log)/spare.log 2>&1 & spare=$$!; \
-	$(MAKE) -j1 signoff-eco2 SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_eco2) > $(release_log)/eco2.log 2>&1 & eco2=$$!; \
-	wait $$base || failed="$$failed base"; wait $$eco1 || failed="$$failed eco1"; \
-	wait $$compact || failed="$$failed compact"; wait $$fast || failed="$$failed fast"; \
-	wait $$spare || failed="$$failed spare"; wait $$eco2 || failed="$$failed eco2"; \
+	rm -f $(release_log)/failed
+	{ $(call release_one,eco2); $(call release_one,base); } & lane1=$$!; \
+	{ $(call release_one,spare); $(call release_one,eco1); } & lane2=$$!; \
+	{ $(call release_one,fast); $(call release_one,compact); } & lane3=$$!; \
+	wait $$lane1; wait $$lane2; wait $$lane3; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
-	test -z "$$failed" || { echo "release: failed:$$failed, see $(release_log)"; exit 1; }
+	if [ -s $(release_log)/failed ]; then echo "release: failed: $$(tr '\n' ' ' < $(release_log)/failed)see $(release_log)"; exit 1; fi
 	$(MAKE) defs-check defs-check-bad
 
 # the record of each configuration in runs/signoff.csv, written anew from a build whose sign-off has
