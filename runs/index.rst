@@ -242,3 +242,12 @@ corner.
      - 0
      - 0
      - 10,294 (60.0%)
+   * - r26
+     - 89468fb (release 3.2)
+     - clean checkout, shared part, six releases side by side; the 3.0 sign-off killed for memory (47 GB machine), run stopped; no check had failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
