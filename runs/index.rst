@@ -251,3 +251,12 @@ corner.
      - n/a
      - n/a
      - n/a
+   * - r27
+     - 249377a (release 3.2, three lanes)
+     - clean checkout, shared part, releases in three lanes; not ended in its session: SIGNOFF PASS with --release for bmrx_fast and bmrx_spare; bmrx_eco2, bmrx_eco1 and bmrx_compact running with no check failed, bmrx not started; 3.2 DEF rebuilt equal to r25's
+     - +17.4, +17.4 (3.0, 3.1)
+     - 0
+     - +11.0, +11.1 func and shift
+     - 0
+     - 0
+     - 10,169 and 10,294
