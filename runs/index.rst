@@ -253,10 +253,10 @@ corner.
      - n/a
    * - r27
      - 249377a (release 3.2, three lanes)
-     - clean checkout, shared part, releases in three lanes; not ended in its session: SIGNOFF PASS with --release for bmrx_fast and bmrx_spare; bmrx_eco2, bmrx_eco1 and bmrx_compact running with no check failed, bmrx not started; 3.2 DEF rebuilt equal to r25's
-     - +17.4, +17.4 (3.0, 3.1)
+     - clean checkout, shared part, releases in three lanes; not ended in its session: SIGNOFF PASS with --release for bmrx_fast, bmrx_spare and bmrx_eco2 (goals 9 of 9); bmrx_eco1 and bmrx_compact running with no check failed, bmrx not started; 3.2 DEF rebuilt equal to r25's
+     - +17.4, +17.4, +17.4 (3.0, 3.1, 3.2)
      - 0
-     - +11.0, +11.1 func and shift
+     - +11.0, +11.1, +11.1 func and shift
      - 0
      - 0
-     - 10,169 and 10,294
+     - 10,169, 10,294 and 10,294
