@@ -156,19 +156,21 @@ defs-check-bad:
 # What the six releases share is built first, one step at a time (the ECO's routed DEF is the start
 # that 2.0's sign-off holds its ports against, the 3.0 layout with its SPEF is the start of 3.1, and the
 # 3.1 layout with its SPEF that of 3.2); then the releases' layouts, views, checks and sign-off runs go in
-# three lanes of five cores, each lane running two releases one after the other with four sign-off
-# threads. A sign-off run holds about 5.5 GB and its model builds more, and six side by side ran out of
-# the machine's 47 GB (run r26), so at most three run at once.
+# four lanes with four sign-off threads each: 3.2 alone on cores 0-3 (its sign-off is the longest, 10,716 s
+# in run r27), 3.0 then 1.0 on cores 4-7, 3.1 then 1.1 on cores 8-11, 2.0 alone on cores 12-14. A sign-off
+# run holds about 5.5 GB and its model builds more: six side by side ran out of the machine's 47 GB (run
+# r26), three held 22 to 25 GB (run r27), so at most four run at once. Three lanes of two releases took
+# about six hours, as each sign-off run mostly waits on one model build (the machine's load stayed at 3 to 5).
 release_log = $(BUILD)/release
 # the record runs write runs/signoff.csv, so they run one after the other, each with the whole machine
 RECORD_THREADS ?= 14
 RELEASE_THREADS ?= 4
-release_cpus_eco2 := ECO2_CPUS=0-4 VIEW_CPUS=0-4 COMPARE_CPUS=0-4
-release_cpus_base := VIEW_CPUS=0-4
-release_cpus_spare := SPARE_CPUS=5-9 VIEW_CPUS=5-9
-release_cpus_eco1 := LAYOUT_CPUS=5-9 VIEW_CPUS=5-9
-release_cpus_fast := FAST_CPUS=10-14 VIEW_CPUS=10-14
-release_cpus_compact := COMPACT_CPUS=10-14 VIEW_CPUS=10-14
+release_cpus_eco2 := ECO2_CPUS=0-3 VIEW_CPUS=0-3 COMPARE_CPUS=0-3
+release_cpus_fast := FAST_CPUS=4-7 VIEW_CPUS=4-7
+release_cpus_base := VIEW_CPUS=4-7
+release_cpus_spare := SPARE_CPUS=8-11 VIEW_CPUS=8-11
+release_cpus_eco1 := LAYOUT_CPUS=8-11 VIEW_CPUS=8-11
+release_cpus_compact := COMPACT_CPUS=12-14 VIEW_CPUS=12-14
 release_configs := bmrx bmrx_eco1 bmrx_compact bmrx_fast bmrx_spare bmrx_eco2
 # $(1) the release's short name: its sign-off and checks, logged, and its name noted on a failure
 release_one = $(MAKE) -j1 signoff-$(1) SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS) $(release_cpus_$(1)) \
@@ -181,10 +183,11 @@ release:
 	$(MAKE) -j1 $(SPARE_DIR)/views/bmrx.spef $(spare_layout_vars) $(spare_view_vars)
 	mkdir -p $(release_log)
 	rm -f $(release_log)/failed
-	{ $(call release_one,eco2); $(call release_one,base); } & lane1=$$!; \
-	{ $(call release_one,spare); $(call release_one,eco1); } & lane2=$$!; \
-	{ $(call release_one,fast); $(call release_one,compact); } & lane3=$$!; \
-	wait $$lane1; wait $$lane2; wait $$lane3; \
+	{ $(call release_one,eco2); } & lane1=$$!; \
+	{ $(call release_one,fast); $(call release_one,base); } & lane2=$$!; \
+	{ $(call release_one,spare); $(call release_one,eco1); } & lane3=$$!; \
+	{ $(call release_one,compact); } & lane4=$$!; \
+	wait $$lane1; wait $$lane2; wait $$lane3; wait $$lane4; \
 	grep -h '^SIGNOFF' $(release_log)/*.log || true; \
 	if [ -s $(release_log)/failed ]; then echo "release: failed: $$(tr '\n' ' ' < $(release_log)/failed)see $(release_log)"; exit 1; fi
 	$(MAKE) defs-check defs-check-bad
