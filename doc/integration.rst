@@ -438,7 +438,12 @@ on the routed 3.1 database from eight of its spares (plan, section
 "Metal-only ECO 2 and release 3.2"). A top that takes 3.1 takes 3.2 in
 the same spot with the timing views of ``views/3.2``. The figures below
 are from the sign-off of bmrx_eco2 and the project's own checks in run
-r25.
+r25. The release run r28 (commit 675f1be) rebuilt the 3.2 routed DEF
+equal to r25's byte for byte, gave SIGNOFF PASS with ``--release`` for
+bmrx_eco2 with the same figures (setup SS +17.4 ps, hold FF +11.103 ps
+in func and shift, IR 1.63% VDD / 2.56% VSS, 91.5 mW, goals 9 of 9)
+and for the five earlier configurations, and passed every own check of
+3.2 with its bad input.
 
 What 3.2 keeps
 ~~~~~~~~~~~~~~

@@ -1205,3 +1205,16 @@ and moved at 0, and hold at FF at +9 ps or more in func and shift, with
 setup met at every corner in both modes. Its frozen check keeps ports,
 pins, pin order, outline, base layers and clock tree, with the used
 spare flop as the one exception.
+
+Release
+~~~~~~~
+
+Release 3.2 was made by the release run r28 from a fresh clone of
+commit 675f1be: SIGNOFF PASS with ``--release`` for bmrx_eco2 with
+goals 9 of 9 (cells added, removed, resized and moved 0, period 0.8 ns,
+hold at FF +11.103 ps in func and shift; setup at SS +17.4 ps) and for
+bmrx, bmrx_eco1, bmrx_compact, bmrx_fast and bmrx_spare; the 3.2 routed
+DEF rebuilt equal to that of run r25, and the routed DEFs of 1.0 to 3.1
+equal to their digests. The release runs in four lanes, since six
+sign-off runs side by side ran out of the machine's memory (run r26)
+and three lanes of two releases needed about six hours (run r27).

@@ -260,3 +260,12 @@ corner.
      - 0
      - 0
      - 10,169, 10,294 and 10,294
+   * - r28
+     - 675f1be (release 3.2, four lanes)
+     - clean checkout to all six layouts and views, SIGNOFF PASS with --release for bmrx, bmrx_eco1, bmrx_compact, bmrx_fast, bmrx_spare and bmrx_eco2 (goals 9 of 9, cells added, removed, resized and moved 0), routed DEFs equal to their digests, 3.2 DEF equal to r25's, own checks with their bad inputs; 16,423 s
+     - +24.7, +24.7, +21.5, +17.4, +17.4, +17.4
+     - 0
+     - +9.7, +9.7, +10.5, +11.0, +11.1, +11.1 func and shift
+     - 0
+     - 0
+     - 10,003, 10,016, 10,082, 10,169, 10,294 and 10,294
