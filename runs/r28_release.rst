@@ -151,3 +151,12 @@ the lanes. Sign-off runs took 55 minutes (1.0) to 2 h 45 min (3.2,
 1.0), 04:23 (3.2) and 04:50 UTC (3.1 then 1.1), and ``make defs-check``
 closed the run. In r27 the three-lane plan had given 3.2's sign-off
 10,716 s.
+
+CI
+--
+
+After the run, with nothing else running, ``.ci/run`` from a fresh
+clone of 675f1be with an empty HOME, on cores 0 to 3, passed in 881 s
+(the bench run with the CACHE_HOLD test and the cache-port checker with
+its two bad inputs among its steps; those two simulations pin
+themselves to cores 0 to 7).
