@@ -92,7 +92,8 @@ First review
      - Macro clock pins are balanced with their channel registers; hold
        at the macro inputs is met with HB delay cells.
      - clock report on the routed database; signoff hold at the fast
-       corner (first full pass, not yet run)
+       corner (every release run since r11; at 3.2 in run r28 hold at
+       FF +11.103 ps in func and shift)
    * - DR-10
      - In shift, crossing hold exceptions would hide real hold misses
        between the former domains.
@@ -129,7 +130,8 @@ First review
      - The 350 ps insertion limit is the tightest clock target.
      - note
      - Measured on the first clock tree.
-     - clock report (first full pass, not yet run)
+     - clock report on each routed layout (at 3.2 in run r28: clk_core
+       insertion 300.8 ps at SS with OCV, limit 350 ps)
    * - DR-16
      - The requirements put the fine loop on the corrected output, which
        comes too late for the onset samples.
