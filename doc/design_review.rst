@@ -516,7 +516,7 @@ release 3.1") was reviewed in the same way before the ECO was written.
        (run r23: four crossings with +35.9 to +102.3 ps of hold, 10,744
        bits shifted on eight chains).
    * - S-3
-     - A spare flop that the later metal-only ECO uses keeps its spare_
+     - A spare flop that the later metal-only ECO uses keeps its ``spare_``
        name, so an exemption by name lets a functional flop stay off
        every chain.
      - minor

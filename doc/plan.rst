@@ -283,7 +283,7 @@ Microarchitecture
      - top: clock muxes, reset synchronizers, regional clock gates, units
    * - bmrx_input_stage
      - detect
-     - conv_ registers, word tags, transport register
+     - ``conv_`` registers, word tags, transport register
    * - bmrx_power
      - detect
      - 32 squarers and 8 adder trees, ``p`` and ``P``
@@ -304,7 +304,7 @@ Microarchitecture
      - 32 apply units, two pipeline stages
    * - bmrx_output
      - output
-     - eq_ registers
+     - ``eq_`` registers
    * - bmrx_sched
      - ungated
      - slot timer, current and next slot, wake, word tags, gate enables
@@ -327,11 +327,11 @@ Microarchitecture
 Pipeline
 ~~~~~~~~
 
-Word ``n`` is on the west port in cycle ``n``, in the conv_ registers in
+Word ``n`` is on the west port in cycle ``n``, in the ``conv_`` registers in
 cycle ``n+1`` and on the transport register in cycle ``n+2``, where it is
 written into the buffer at the end of the cycle. It is read in cycle
 ``n+2+D``, lands in the read-data registers beside the macros in cycle
-``n+4+D``, passes the two apply stages and is in the eq_ registers in
+``n+4+D``, passes the two apply stages and is in the ``eq_`` registers in
 cycle ``n+7+D``, so LAT is 7.
 
 Internal interfaces
@@ -414,7 +414,7 @@ the table says otherwise.
      - a burst is between its start push and the read of its end word
    * - apply_busy, out_busy
      - 1, 1
-     - a burst word is still in the code queue, apply stages or eq_ registers
+     - a burst word is still in the code queue, apply stages or ``eq_`` registers
 
 The marker queue holds 8 bursts and the code queue 40 codes, which
 covers the most that D of 250 can hold, since bursts are at least 40
@@ -468,7 +468,7 @@ clk_core then feeds four regional clock gates and an ungated branch:
      - gain loop, code queue, apply units
      - onset_q or front_busy or apply_busy
    * - u_cg_output
-     - eq_ registers
+     - ``eq_`` registers
      - onset_q or out_busy
 
 Every enable is ORed with the synchronized core reset in the same gate.
@@ -496,10 +496,10 @@ Port budgets
 
 Port delays count from the mean clock arrival at the port registers. Of
 the 888.9 ps period, the converter's 320 ps input delay leaves about
-540 ps for the input pad buffer, wire and setup of the conv_ registers
-after 26.7 ps of uncertainty, so the conv_ registers take the word with
+540 ps for the input pad buffer, wire and setup of the ``conv_`` registers
+after 26.7 ps of uncertainty, so the ``conv_`` registers take the word with
 no logic in front. The equalizer's 400 ps output delay leaves about
-460 ps from the eq_ registers, which drive the pins through a buffer.
+460 ps from the ``eq_`` registers, which drive the pins through a buffer.
 The slot descriptor port (1.8 ns of 4 ns) and APB (4.5 ns of 10 ns)
 leave half a period or more inside the block.
 

@@ -109,7 +109,7 @@ has reached its cycle and the operation before it is done.
        every expected word was seen
 
 In every clk_core cycle with eq_valid high the next expected record must
-match in cycle and every field. With eq_valid low every eq_ output must be
+match in cycle and every field. With eq_valid low every ``eq_`` output must be
 0. Every burst is constant-envelope (each component sample is +A or -A,
 in some bursts with noise of a few LSB) over a noise floor uniform in -6
 to 6 on every component, so its onset is well defined. A burst that
@@ -184,8 +184,8 @@ The bench keeps its own slot timer as the interface specification defines
 it (cleared at the second edge of clk_core that samples rst_core_n high)
 and checks the east port in every clk_core cycle:
 
-- with eq_valid low, every eq_ output is 0;
-- every eq_ output is known once the core reset has lasted its minimum
+- with eq_valid low, every ``eq_`` output is 0;
+- every ``eq_`` output is known once the core reset has lasted its minimum
   length;
 - eq_valid is high from a burst-start word to a burst-end word without a
   gap, with the source ID and onset phase held;
