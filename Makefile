@@ -41,6 +41,7 @@ include Makefile.fast
 include Makefile.compare
 include Makefile.spare
 include Makefile.eco2
+include Makefile.repair
 
 cases:
 	python3 model/gen_cases.py
