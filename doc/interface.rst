@@ -226,12 +226,12 @@ The slot holds the words of timer cycles ``START`` to
 ``END - 1``, with ``END = START + 16 * LEN``. The core keeps one current
 slot and one next slot. It takes the head of the FIFO into the next slot
 whenever that holder is empty and the cache clear is done. A descriptor
-whose START has already been reached when it is taken (the timer minus
-START, modulo 2^16, is below 2^15) is dropped and counted in
-LATE_DROPS. A descriptor with LEN of 0, or whose wake word ``W`` (below) is not
-before its END, is dropped and counted in LATE_DROPS too. START must
-therefore lie less than 2^15 cycles ahead of the timer when the
-descriptor is taken.
+passes a two-flop synchronizer into the clk_core domain, so with the
+holder empty and the clear done it is taken in the clk_core cycle that
+begins at the second rising edge of clk_core after the clk_sched edge
+that accepted it, or at the third where the two edges fall within the
+synchronizer's setup window. A descriptor that waits behind a next slot
+is taken in cycle ``W + 1`` of that slot, the cycle after its wake.
 
 The next slot wakes at its wake word
 
@@ -239,23 +239,39 @@ The next slot wakes at its wake word
 
 where ``END_prev`` is the END of the last slot that woke before the
 descriptor is taken (no term when none has woken since reset) and ``WAKE_GAP`` is 24
-cycles. ``W`` is computed when the descriptor is taken, with the
-WAKE_LEAD of that cycle. When ``W`` is less than 6 cycles after the cycle in
-which the descriptor is taken, the slot wakes 6 cycles after it is taken,
-and that cycle is its ``W``. At the wake the slot
+cycles. ``W`` is computed from the descriptor and the WAKE_LEAD of the
+cycle in which it is taken, on word indices taken without wrap, so it
+holds however long the block has been idle. When ``W`` is less than 6
+cycles after the take, the slot wakes 6 cycles after the take, and that
+cycle is its ``W``. An ``END_prev + WAKE_GAP`` that the timer has passed
+at the take is therefore never the later term. At the wake the slot
 becomes the current one, its source's cache entry is read as the seed,
 and the detection interval of the slot runs from word ``W`` to word
 ``END - 1``. The wake gap covers the previous slot's onset decision,
 its cache write-back and the seed read, so the seed of a slot always
 sees the write-back of the slot before it.
 
+A descriptor is dropped and counted in LATE_DROPS when its LEN is 0,
+when its START has already been reached at the take (the timer minus
+START, modulo 2^16, is below 2^15), or when its ``W`` is not before its
+END. The first two are dropped in the cycle of the take, and the next
+head can be taken in the cycle after it. A descriptor whose ``W`` is not
+before its END is dropped 3 cycles after its take, once ``W`` is known,
+and the next head can be taken 4 cycles after that take, so such a
+descriptor never holds back the one behind it. START must therefore lie
+less than 2^15 cycles ahead of the timer at the take. The 2^15 bound,
+the drops and the 6-cycle clamp are all judged from the take, so a
+scheduler times its descriptors against the take cycles given above.
+
 Registers
 ---------
 
 Registers are 32 bits wide and are accessed by APB4 at word addresses.
-Every access crosses into the clk_core domain and completes after the
-core has performed it, so apb_pready rises at the earliest in the fourth
-pclk cycle of the access phase. Unused bits read as 0 and ignore writes.
+An access outside a reset crosses into the clk_core domain and completes
+after the core has performed it, so apb_pready rises at the earliest in
+the fourth pclk cycle of the access phase. An access that a reset ends
+with apb_pslverr (below) sees apb_pready at the earliest in the second
+cycle of its access phase. Unused bits read as 0 and ignore writes.
 Writes honour apb_pstrb byte by byte. apb_pprot is ignored.
 
 An access completes with apb_pslverr high, and changes nothing, when:
@@ -263,15 +279,25 @@ An access completes with apb_pslverr high, and changes nothing, when:
 - the address is not in the table below;
 - it writes a read-only register (the ID, REVISION, STATUS, TIMER,
   COUNTERS, COUNTERS_RC and CACHE_RDATA registers);
-- it writes REPLAY_DELAY with a value outside D_MIN to 250;
-- the core, or the APB crossing's core half, is in reset when the
-  access starts or before it completes.
+- it writes REPLAY_DELAY so that D, after the byte strobes, lies
+  outside D_MIN to 250 (a write without byte 0 keeps D and is never
+  refused for its data);
+- it starts while rst_core_n is asserted or before the pclk-side
+  synchronizer of rst_core_n has released, or it is in progress when
+  rst_core_n falls and has not completed by the moment given below.
 
-An access that is in progress when rst_core_n or rst_apb_n is asserted
-ends with apb_pslverr, or is abandoned while rst_apb_n holds apb_pready
-low, and it may or may not have been performed, depending on whether its
-request had reached the core before the reset did. Software repeats such
-an access after the reset.
+An access that is in progress when rst_core_n or rst_apb_n falls
+completes normally only if the pclk half of the crossing captures its
+acknowledge no later than the rising edge of pclk at which the
+pclk-side synchronizer of that reset asserts, the second edge at which
+the pin is sampled low. Such an acknowledge left the core before the
+core-side synchronizer asserted, so it carries the result of that
+access. From the next pclk edge on the access can no longer complete
+normally. With rst_core_n it ends with apb_pslverr, and with rst_apb_n
+it is abandoned while rst_apb_n holds apb_pready low. It may or may not
+have been performed, depending on whether its request had reached the
+core before the reset did. Software repeats such an access after the
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +342,7 @@ an access after the reset.
      - RW
      - [23:0]
      - 0x000400
-     - noise floor as the energy of 16 samples; a write sets it, a read gives the value in use
+     - noise floor as the energy of 16 samples; a write sets it, and a read gives the register, which the detector replaces at a slot start, while each slot uses the value latched at its wake
      - 1.0
    * - 0x014
      - GAIN_TARGET
@@ -336,15 +362,15 @@ an access after the reset.
      - REVISION
      - RO
      - [15:8] MAJOR, [7:0] MINOR
-     - 0x00000102
-     - function of the block, 1.2 at release 3.2 and 1.1 at 1.1 to 3.1 (0x00000101); at 1.0 this address is not in the table
+     - 0x00000103
+     - function of the block, 1.3 at release 3.3, 1.2 at 3.2 (0x00000102) and 1.1 at 1.1 to 3.1 (0x00000101); at 1.0 this address is not in the table
      - 1.1
    * - 0x020
      - STATUS
      - RO
      - [0] SLOT_ACTIVE, [1] NEXT_VALID, [2] BURST_IN_FLIGHT, [3] CACHE_CLEARING, [6:4] FIFO_LEVEL
      - 0
-     - state of the schedule and data path
+     - state of the schedule and data path (table below)
      - 1.0
    * - 0x024
      - TIMER
@@ -393,7 +419,7 @@ an access after the reset.
      - WO, reads 0
      - [1:0]
      - 0
-     - 1 reads the entry at CACHE_ADDR into CACHE_RDATA, 2 writes {CACHE_WDATA_HI, CACHE_WDATA_LO} to it, 0 and 3 do nothing
+     - 1 reads the entry at CACHE_ADDR into CACHE_RDATA, 2 writes {CACHE_WDATA_HI, CACHE_WDATA_LO} to it (all 64 bits as written, reserved bits included), 0 and 3 do nothing
      - 1.0
    * - 0x040
      - CACHE_RDATA_LO
@@ -412,16 +438,55 @@ an access after the reset.
 
 D_MIN is 104 with four detector windows (``88 + Lmax / 8``, see the plan,
 section "Replay and output"). A new D is accepted at once and read back
-from D, but the replay buffer takes it into D_ACTIVE only in a cycle in
-which no burst is between its onset decision and the read of its end
-word. No word of a burst is therefore skipped or sent twice.
+from D. The replay buffer takes it into D_ACTIVE two cycles after the
+core performs the write, or three when no slot or burst keeps the replay
+region clocked, but never while a burst lies between its onset decision
+and the read of its end word. The block acts on the onset decision of a
+burst (plan, section "Onset decision") in timer cycle ``n_D + 11``, its
+decision cycle, or in ``n_D + 10`` when ``n_D`` equals END and
+``n_D + 9`` when ``n_D`` lies after END. D_ACTIVE then holds from the
+decision cycle to cycle ``n_end + D_ACTIVE + 5``, three cycles after the
+end word is read in cycle ``n_end + 2 + D_ACTIVE`` (plan, section
+"Pipeline"). A burst
+leaves with the D_ACTIVE of its decision cycle, so a write of D that the
+core performs at least two cycles before that cycle sets the delay of
+the burst, and a later one takes effect after it. No word of a burst is
+therefore skipped or sent twice.
+
+A STATUS read returns each field as it is in the cycle in which the core
+performs the read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value in timer cycle ``t``
+   * - SLOT_ACTIVE
+     - 1 for ``W <= t <= END - 1`` of a slot
+   * - NEXT_VALID
+     - 1 from the cycle after a take to the wake ``W`` of that slot; for a
+       descriptor dropped for its ``W``, from the cycle after the take to
+       3 cycles after it
+   * - BURST_IN_FLIGHT
+     - 1 from the cycle after a burst's decision cycle to cycle
+       ``n_end + D_ACTIVE + 7``, in which its end word is on the east port
+   * - CACHE_CLEARING
+     - 1 for ``0 <= t <= 255`` after a core reset
+   * - FIFO_LEVEL
+     - descriptors in the FIFO as the core sees them, each counted from
+       the cycle that begins at the second rising edge of clk_core after
+       the clk_sched edge that accepted it to the cycle of its take
 
 An APB write to a configuration register takes effect in the cycle after
 the core performs it. DET_CFG, FLOOR and LOOP_CFG are read by the slot
 at its wake, WAKE_LEAD when its descriptor is taken, and a write during a slot takes effect at the next
-wake. The exception is FLOOR, which the detector also updates at a slot
-start (see the plan, section "Detection"); an APB write to FLOOR in the
-same cycle as that update wins. GAIN_TARGET is read by the gain loop for each interval, in the timer
+wake. A slot latches the values that DET_CFG, FLOOR and LOOP_CFG hold
+in cycle ``W - 1``, so a write that the core performs by cycle ``W - 2``
+reaches it. The exception is FLOOR, which the detector also writes in
+cycle ``START + 7`` of a slot whose lead measured the floor (plan,
+section "Noise floor"), so a read from cycle ``START + 8`` on returns the
+measured value while the slot still uses the one latched at its wake.
+An APB write to FLOOR in the same cycle as that update wins. GAIN_TARGET is read by the gain loop for each interval, in the timer
 cycle that is 8 cycles after the interval's last word.
 
 A CACHE_CMD access completes after the cache operation is done, so a
@@ -442,14 +507,19 @@ this document gives in core cycles stays the same number of cycles at
 reads 0x00000101. Release 3.2 (function 1.2) adds CACHE_HOLD and reads
 0x00000102. With CACHE_HOLD at 0 every port and register of 3.2 behaves
 exactly as at 3.1, cycle for cycle, apart from the REVISION read. At
-1.0 to 3.1 bit 7 of LOOP_CFG reads 0 and ignores writes.
+1.0 to 3.1 bit 7 of LOOP_CFG reads 0 and ignores writes. Release 3.3 is
+function 1.3 and reads 0x00000103.
 
 Counters
 --------
 
 COUNTERS and COUNTERS_RC give the same three fields. BURSTS counts
 onset decisions, LATE_DROPS counts dropped descriptors (section "Slot
-descriptors") and MISSED counts slots that ended without an onset. Each
+descriptors") and MISSED counts slots that ended without an onset.
+BURSTS counts in the decision cycle of the burst (section "Registers"),
+MISSED in timer cycle ``END + 8`` of the slot, and LATE_DROPS in the
+cycle after the take of a descriptor dropped at its take, or 4 cycles
+after the take of one dropped for its ``W``. Each
 field counts at most one event in a core cycle, stops at its maximum
 (0xFFFF, 0xFF and 0xFF) and is cleared by a core reset. A read of either
 register returns the fields as they are at the start of the core cycle
@@ -523,8 +593,9 @@ The cache holds one 64-bit entry for each of the 256 source IDs.
      - VALID
      - the entry holds a burst's result
    * - others
-     - 0
-     - reserved, written as 0 by the block
+     - reserved
+     - 0 wherever the clear or a slot end writes the entry; CACHE_CMD
+       command 2 stores them as written
 
 Every entry reads 0 after the clear that follows a core reset. At the
 end of a slot with a burst the block writes the entry with VALID set
@@ -606,8 +677,8 @@ reaches nothing but the first stage of its synchronizers.
        crossing (both halves). Queued descriptors, the current and the
        next slot and every burst in flight are dropped. Registers return
        to their reset values, the timer restarts at 0 and the cache is
-       cleared after the release. sd_ready is low and every APB access
-       ends with PSLVERR while it lasts.
+       cleared after the release. sd_ready is low while it lasts, and APB
+       accesses end with PSLVERR as section "Registers" gives.
      - 40 ns
    * - rst_sched_n
      - clk_sched, clk_core
@@ -618,8 +689,9 @@ reaches nothing but the first stage of its synchronizers.
    * - rst_apb_n
      - pclk, clk_core
      - The APB crossing (both halves). An access in progress is
-       abandoned. apb_pready and apb_pslverr are low while it lasts;
-       core registers keep their values.
+       abandoned unless the pclk half has captured its acknowledge
+       (section "Registers"). apb_pready and apb_pslverr are low while
+       it lasts; core registers keep their values.
      - 40 ns
 
 A minimum length is three periods of the slowest clock that the reset

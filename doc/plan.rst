@@ -137,14 +137,26 @@ before ``n_end`` stay part of the burst. When ``n_end`` comes before
 Noise floor
 ~~~~~~~~~~~
 
-At the slot start, the floor is measured when the wake lead held a full
-longest window, ``START - W >= Lmax/8``, and no word from ``W`` to ``START - 1`` was active. Then
+At the slot start the floor is measured from the wake lead, words ``W``
+to ``START - 1``. A lead word ``n`` is eligible when
+``n >= W + Lmax/8 - 1`` and the ``Lmax/8`` words ``n - Lmax/8 + 1`` to
+``n`` all had conv_valid high, that is, when its longest window lies in
+the lead and holds converter data only. When the lead holds at least one
+eligible word, the new floor
 
-``F_new = E_Lmax[8*START - 1] >> log2(Lmax/16)``
+``F_new = min over eligible n of E_Lmax[8n + 7] >> log2(Lmax/16)``
 
-replaces FLOOR from the next slot on (the current slot keeps the floor it
-was woken with). Otherwise the last floor is kept. Its first value comes
-from APB.
+replaces FLOOR from the next slot on, and the current slot keeps the
+floor latched at its wake. Otherwise FLOOR is kept. Whether lead words
+are active does not matter, so the floor follows the noise of the last
+lead with a full window of converter data, and a lead without converter
+data never measures. A burst that starts in the lead leaves its earlier
+windows to the noise, and the wake gap keeps the previous slot's burst
+out of the lead. A burst that is already on by word ``W + Lmax/8 - 1``
+lies in every eligible window, so it is measured as the floor, and
+bursts of the next slot below that level are missed until a lead with
+noise measures the floor again.
+Its first value comes from APB.
 
 Gain
 ----
