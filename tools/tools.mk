@@ -81,3 +81,26 @@ $(ECO2_SYNTH_DIR)/bmrx.v: $(call stamp,eco2_synth,tools/synth_fast.tcl constrain
 
 .PHONY: eco2-synth
 eco2-synth: $(ECO2_SYNTH_DIR)/bmrx.v
+
+# release 3.3: the 3.3 sources with the grade's script and constraints; only the patches that change the
+# RTL start a new synthesis
+REPAIR_SYNTH_DIR := build/repair/synth
+REPAIR_RTL_FILES = $(sort $(wildcard build/repair/src/rtl/*.sv))
+REPAIR_RTL_PATCHES := $(sort $(shell grep -l '^+++ [^ ]*rtl/' repair/*.patch 2>/dev/null))
+
+$(REPAIR_SYNTH_DIR)/bmrx.v: $(call stamp,repair_synth,tools/synth_fast.tcl constraints/bmrx_func.sdc constraints/bmrx_fast_func.sdc $(RTL_FILES) eco/rtl.patch $(wildcard fast/*.patch) eco/eco2/rtl.patch $(REPAIR_RTL_PATCHES),$(NUM_WINDOWS)) build/fast/constraints/bmrx_func.sdc \
+  | build/repair/src/design.json
+	mkdir -p $(REPAIR_SYNTH_DIR)
+	rm -rf $(REPAIR_SYNTH_DIR)/bmrx.v $(REPAIR_SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(REPAIR_SYNTH_DIR)/run.json tools/synth_fast.tcl $(NUM_WINDOWS) $(REPAIR_SYNTH_DIR) $(REPAIR_SYNTH_DIR)/stages \
+		build/fast/constraints/bmrx_func.sdc $(REPAIR_RTL_FILES) > $(REPAIR_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(REPAIR_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(REPAIR_SYNTH_DIR)/synth.log
+
+.PHONY: repair-synth repair-eq
+repair-synth: $(REPAIR_SYNTH_DIR)/bmrx.v
+repair-eq: $(REPAIR_SYNTH_DIR)/bmrx.v
+	mkdir -p build/repair/eq
+	EQ_WORK=build/repair/eq $(EQCHECK) $(REPAIR_SYNTH_DIR)/bmrx.v $(REPAIR_SYNTH_DIR)/stages $(NUM_WINDOWS) $(REPAIR_RTL_FILES) \
+		> build/repair/eq/run.log 2>&1 || { tail -20 build/repair/eq/run.log; exit 1; }
+	grep -h Verdict build/repair/eq/run.log
