@@ -55,8 +55,10 @@ First review
      - Back-to-back slots measure the previous burst as the next slot's
        floor; the frozen pipeline feeds old samples after an idle gap.
      - serious
-     - History is cleared at each wake; the floor is measured only after
-       a full longest window of lead with no detection, else kept.
+     - History is cleared at each wake. The floor is the least
+       longest-window energy of the lead over full windows of converter
+       data, taken when no lead word is active or when the last lead with
+       such a window was not taken (plan, section "Noise floor").
      - bench case back_to_back
    * - DR-5
      - One gain code serves a burst's tail and the next burst's seed.

@@ -231,7 +231,11 @@ holder empty and the clear done it is taken in the clk_core cycle that
 begins at the second rising edge of clk_core after the clk_sched edge
 that accepted it, or at the third where the two edges fall within the
 synchronizer's setup window. A descriptor that waits behind a next slot
-is taken in cycle ``W + 1`` of that slot, the cycle after its wake.
+is taken in cycle ``W + 1`` of that slot, the cycle after its wake. One
+that waits for the cache clear is taken in timer cycle 256, the first
+cycle after the clear (a descriptor counted in FIFO_LEVEL from timer
+cycle 100, with START 270, is taken in cycle 256 and wakes 6 cycles
+later, in cycle 262).
 
 The next slot wakes at its wake word
 
@@ -259,7 +263,9 @@ head can be taken in the cycle after it. A descriptor whose ``W`` is not
 before its END is dropped 3 cycles after its take, once ``W`` is known,
 and the next head can be taken 4 cycles after that take, so such a
 descriptor never holds back the one behind it. START must therefore lie
-less than 2^15 cycles ahead of the timer at the take. The 2^15 bound,
+at most 2^15 cycles ahead of the timer at the take. A START exactly 2^15
+cycles ahead is kept, and one 2^15 + 1 cycles ahead is dropped as
+already reached. The 2^15 bound,
 the drops and the 6-cycle clamp are all judged from the take, so a
 scheduler times its descriptors against the take cycles given above.
 
@@ -290,14 +296,24 @@ An access that is in progress when rst_core_n or rst_apb_n falls
 completes normally only if the pclk half of the crossing captures its
 acknowledge no later than the rising edge of pclk at which the
 pclk-side synchronizer of that reset asserts, the second edge at which
-the pin is sampled low. Such an acknowledge left the core before the
-core-side synchronizer asserted, so it carries the result of that
-access. From the next pclk edge on the access can no longer complete
-normally. With rst_core_n it ends with apb_pslverr, and with rst_apb_n
-it is abandoned while rst_apb_n holds apb_pready low. It may or may not
-have been performed, depending on whether its request had reached the
-core before the reset did. Software repeats such an access after the
-reset.
+the pin is sampled low. The core half never signals a reset through the
+acknowledge. It changes its response only at the acknowledge of an
+access that it performed, or after the pclk half is in reset, so an
+acknowledge that the pclk half captures always carries the result of
+the access it answers, and an access whose request the core has not
+performed never completes normally.
+
+From the next pclk edge on the access can no longer complete normally.
+With rst_core_n it ends with apb_pslverr at that edge. With rst_apb_n
+it is abandoned, and apb_pready stays low until the pclk-side
+synchronizer releases (section "Resets"). An access phase that the
+master still holds then ends with apb_pslverr at the next edge, since it
+has no request of its own. When both resets fall, the one whose pclk-side
+synchronizer asserts first decides the outcome, and rst_apb_n decides
+when both assert at the same edge. An access that does not complete
+normally may or may not have been performed, depending on whether its
+request had reached the core before the reset did. Software repeats
+such an access after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -438,20 +454,25 @@ reset.
 
 D_MIN is 104 with four detector windows (``88 + Lmax / 8``, see the plan,
 section "Replay and output"). A new D is accepted at once and read back
-from D. The replay buffer takes it into D_ACTIVE two cycles after the
-core performs the write, or three when no slot or burst keeps the replay
-region clocked, but never while a burst lies between its onset decision
-and the read of its end word. The block acts on the onset decision of a
-burst (plan, section "Onset decision") in timer cycle ``n_D + 11``, its
-decision cycle, or in ``n_D + 10`` when ``n_D`` equals END and
-``n_D + 9`` when ``n_D`` lies after END. D_ACTIVE then holds from the
-decision cycle to cycle ``n_end + D_ACTIVE + 5``, three cycles after the
-end word is read in cycle ``n_end + 2 + D_ACTIVE`` (plan, section
-"Pipeline"). A burst
-leaves with the D_ACTIVE of its decision cycle, so a write of D that the
-core performs at least two cycles before that cycle sets the delay of
-the burst, and a later one takes effect after it. No word of a burst is
-therefore skipped or sent twice.
+from D. The block acts on the onset decision of a burst (plan, section
+"Onset decision") in timer cycle ``n_D + 11``, its decision cycle, or in
+``n_D + 10`` when ``n_D`` equals END and ``n_D + 9`` when ``n_D`` lies
+after END. A burst leaves with the D_ACTIVE of its decision cycle, and
+D_ACTIVE keeps that value from the decision cycle to cycle
+``n_end + D_ACTIVE + 5``, three cycles after the end word is read in
+cycle ``n_end + 2 + D_ACTIVE`` (plan, section "Pipeline"). This is the
+hold of the burst. A new D appears in D_ACTIVE two cycles after the core
+performs the write, or three when no slot or burst keeps the replay
+region clocked. When that cycle lies within a hold, later than the
+burst's decision cycle, the new D waits and appears in the cycle after
+the hold ends, cycle ``n_end + D_ACTIVE + 6``. A burst whose decision
+cycle falls within an earlier burst's hold prolongs the wait to the end
+of its own hold, so a waiting D appears only after the last burst of
+such a chain.
+A write that the core performs at least two cycles before a decision
+cycle therefore sets the delay of that burst unless the write meets the
+hold of an earlier burst. No word of a burst is skipped or sent
+twice.
 
 A STATUS read returns each field as it is in the cycle in which the core
 performs the read:
@@ -475,19 +496,25 @@ performs the read:
    * - FIFO_LEVEL
      - descriptors in the FIFO as the core sees them, each counted from
        the cycle that begins at the second rising edge of clk_core after
-       the clk_sched edge that accepted it to the cycle of its take
+       the clk_sched edge that accepted it, or at the third where the two
+       edges fall within the synchronizer's setup window, to the cycle of
+       its take
 
 An APB write to a configuration register takes effect in the cycle after
-the core performs it. DET_CFG, FLOOR and LOOP_CFG are read by the slot
-at its wake, WAKE_LEAD when its descriptor is taken, and a write during a slot takes effect at the next
-wake. A slot latches the values that DET_CFG, FLOOR and LOOP_CFG hold
-in cycle ``W - 1``, so a write that the core performs by cycle ``W - 2``
-reaches it. The exception is FLOOR, which the detector also writes in
-cycle ``START + 7`` of a slot whose lead measured the floor (plan,
-section "Noise floor"), so a read from cycle ``START + 8`` on returns the
-measured value while the slot still uses the one latched at its wake.
-An APB write to FLOOR in the same cycle as that update wins. GAIN_TARGET is read by the gain loop for each interval, in the timer
-cycle that is 8 cycles after the interval's last word.
+the core performs it. A slot latches the values that DET_CFG, FLOOR and
+LOOP_CFG hold in cycle ``W - 1``, so a write that the core performs by
+cycle ``W - 2`` reaches it, and a later one takes effect at the next
+wake. CACHE_HOLD (LOOP_CFG[7]) is not latched. It is read in the cycle
+in which the write-back would be served (section "Cache entry"), so a
+write of it after the wake still acts on that slot's write-back.
+WAKE_LEAD is read when a descriptor is taken. FLOOR is also written by
+the detector in cycle ``START + 7`` of a slot whose lead measured the
+floor (plan, section "Noise floor"), so a read from cycle ``START + 8``
+on returns the measured value while the slot still uses the one latched
+at its wake. Section "Where requests meet" gives the order of that
+update and an APB write. GAIN_TARGET is read by the gain loop for each
+interval, in the timer cycle that is 8 cycles after the interval's last
+word.
 
 A CACHE_CMD access completes after the cache operation is done, so a
 CACHE_CMD read followed by reads of CACHE_RDATA gives the entry.
@@ -547,17 +574,26 @@ asserted while a COUNTERS_RC read is in progress is:
      - Fields afterwards
      - How the read ends
      - Counts lost
-   * - rst_core_n, alone or with the others
+   * - rst_core_n alone, or with rst_sched_n
      - 0 after the release, as after any core reset
-     - with PSLVERR, or abandoned while rst_apb_n holds apb_pready low
+     - normally, with the values it cleared, if the pclk half captured
+       the acknowledge by the edge given in section "Registers",
+       otherwise with PSLVERR
      - every count since the last clear, by the core reset
    * - rst_apb_n alone
      - cleared in the performing cycle if the request reached the core
        before the reset did, otherwise unchanged; events after that
        cycle are counted
-     - with PSLVERR, or abandoned while rst_apb_n holds apb_pready low,
-       whether or not the read was performed
-     - if it was performed, the counts up to the performing cycle
+     - normally, with the values it cleared, if the pclk half captured
+       the acknowledge by the edge given in section "Registers",
+       otherwise abandoned, whether or not the read was performed
+     - if it was performed and abandoned, the counts up to the performing
+       cycle
+   * - rst_core_n and rst_apb_n
+     - 0 after the release, as after any core reset
+     - as with the reset whose pclk-side synchronizer asserts first, and
+       as with rst_apb_n alone when both assert at the same edge
+     - every count since the last clear, by the core reset
    * - rst_sched_n alone
      - cleared by the read as without a reset; LATE_DROPS counts no
        drop for the descriptors that the reset removes from the FIFO
@@ -640,10 +676,15 @@ Where requests meet
        leave the buffer each with its own codes (plan, section "Gain").
    * - APB write of a configuration register during a slot
      - Taken at the next wake, except GAIN_TARGET, which the next loop
-       step uses.
+       step uses, and CACHE_HOLD, which the slot's write-back uses.
+   * - APB write of FLOOR and the detector's update at a slot start
+     - The update is made in cycle ``START + 7`` of a slot whose lead
+       measured the floor. A write that the core performs before that
+       cycle is replaced by the measured value, and a write performed in
+       that cycle or later remains.
    * - APB write of D during a burst
-     - Accepted and read back at once. D_ACTIVE changes only when no
-       burst is in the buffer.
+     - Accepted and read back at once. D_ACTIVE takes it after the hold
+       of the burst (section "Registers").
    * - Descriptor FIFO full
      - sd_ready is low; the scheduler holds the descriptor.
    * - Descriptor FIFO empty at a slot end
@@ -677,21 +718,34 @@ reaches nothing but the first stage of its synchronizers.
        crossing (both halves). Queued descriptors, the current and the
        next slot and every burst in flight are dropped. Registers return
        to their reset values, the timer restarts at 0 and the cache is
-       cleared after the release. sd_ready is low while it lasts, and APB
-       accesses end with PSLVERR as section "Registers" gives.
+       cleared after the release. sd_ready is low from the clk_sched edge
+       after the one at which the clk_sched-side synchronizer asserts
+       until the edge after the one at which it releases, and every
+       descriptor accepted from the fall of the pin up to that first edge
+       is dropped with the queue. APB accesses end as section "Registers"
+       gives.
      - 40 ns
    * - rst_sched_n
      - clk_sched, clk_core
      - The descriptor FIFO (both halves). Queued descriptors are dropped.
-       The current and the next slot are kept. sd_ready is low while it
-       lasts.
+       The current and the next slot are kept. sd_ready is low from the
+       clk_sched edge after the one at which the clk_sched-side
+       synchronizer asserts until the edge after the one at which it
+       releases. A descriptor accepted from the fall of the pin up to
+       that first edge is dropped with the queue, unless the clk_sched
+       edge that accepted it came before the first clk_core edge that
+       samples the pin low. Such a descriptor reaches the core in the
+       cycle in which the clk_core-side synchronizer asserts, and is
+       taken in that cycle if the next slot holder is empty.
      - 16 ns
    * - rst_apb_n
      - pclk, clk_core
      - The APB crossing (both halves). An access in progress is
        abandoned unless the pclk half has captured its acknowledge
-       (section "Registers"). apb_pready and apb_pslverr are low while
-       it lasts; core registers keep their values.
+       (section "Registers"). apb_pready and apb_pslverr are low from
+       the pclk edge after the one at which the pclk-side synchronizer
+       asserts until the edge after the one at which it releases. Core
+       registers keep their values.
      - 40 ns
 
 A minimum length is three periods of the slowest clock that the reset

@@ -137,26 +137,32 @@ before ``n_end`` stay part of the burst. When ``n_end`` comes before
 Noise floor
 ~~~~~~~~~~~
 
-At the slot start the floor is measured from the wake lead, words ``W``
-to ``START - 1``. A lead word ``n`` is eligible when
+At the slot start the floor can be measured from the wake lead, words
+``W`` to ``START - 1``. A lead word ``n`` is eligible when
 ``n >= W + Lmax/8 - 1`` and the ``Lmax/8`` words ``n - Lmax/8 + 1`` to
 ``n`` all had conv_valid high, that is, when its longest window lies in
-the lead and holds converter data only. When the lead holds at least one
-eligible word, the new floor
+the lead and holds converter data only. For a lead with at least one
+eligible word the measured floor is
 
 ``F_new = min over eligible n of E_Lmax[8n + 7] >> log2(Lmax/16)``
 
-replaces FLOOR from the next slot on, and the current slot keeps the
-floor latched at its wake. Otherwise FLOOR is kept. Whether lead words
-are active does not matter, so the floor follows the noise of the last
-lead with a full window of converter data, and a lead without converter
-data never measures. A burst that starts in the lead leaves its earlier
-windows to the noise, and the wake gap keeps the previous slot's burst
-out of the lead. A burst that is already on by word ``W + Lmax/8 - 1``
-lies in every eligible window, so it is measured as the floor, and
-bursts of the next slot below that level are missed until a lead with
-noise measures the floor again.
-Its first value comes from APB.
+The lead is measured, and ``F_new`` replaces FLOOR from the next slot
+on, when no word of the lead is active, or when the last earlier lead
+that held an eligible word was not measured. Otherwise FLOOR is kept,
+and the lead is recorded as not measured. A lead without an eligible
+word changes neither FLOOR nor that record, and a core reset clears the
+record. The current slot keeps the floor latched at its wake in every
+case.
+
+A single burst in a lead is therefore not taken as noise. A burst that
+is on through a lead keeps FLOOR unless the lead before it with an
+eligible word was also not measured, in which case the burst's level
+becomes the floor until the next quiet lead. A floor far below the noise
+makes every word active, so the noise is measured again at the second
+lead with an eligible word at the latest. A lead without converter data
+never measures. The wake gap keeps the previous slot's burst out of the
+lead, so a lead holds a burst only when a source sends outside its
+slot. The first value of FLOOR comes from APB.
 
 Gain
 ----
@@ -475,7 +481,8 @@ clk_core then feeds four regional clock gates and an ungated branch:
      - from the cycle of word ``W`` until 24 cycles after the slot end, and while front_busy
    * - u_cg_replay
      - replay buffer and its macros
-     - while u_cg_detect's enable is high, and while replay_busy
+     - while u_cg_detect's enable is high, while replay_busy, and while a
+       new D waits to be taken into D_ACTIVE (delay_pending)
    * - u_cg_gain
      - gain loop, code queue, apply units
      - onset_q or front_busy or apply_busy
@@ -1230,3 +1237,82 @@ DEF rebuilt equal to that of run r25, and the routed DEFs of 1.0 to 3.1
 equal to their digests. The release runs in four lanes, since six
 sign-off runs side by side ran out of the machine's memory (run r26)
 and three lanes of two releases needed about six hours (run r27).
+
+Release 3.3
+-----------
+
+Release 3.3 is function 1.3 of the grade and reads REVISION 0x00000103.
+It keeps every register and port of 3.2 and follows the rules of the
+interface specification, section "Slot descriptors", and of the section
+"Noise floor" above, which 1.0 to 3.2 do not meet in four cases: a wake
+after an idle of 2^15 cycles or more, a descriptor whose ``W`` is not
+before its END ahead of another, a lead without converter data, and a
+reset while an APB acknowledge is on its way (interface specification,
+section "Registers").
+
+Sources
+~~~~~~~
+
+The RTL, bench, model and design-file changes are patches in repair/,
+applied after ECO 1's, the grade's and ECO 2's (``make repair-src``).
+
+.. list-table:: RTL changes of release 3.3
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - scheduler
+     - The gap term ``END_prev + WAKE_GAP`` lapses when the timer reaches
+       it, since a take after that cycle wakes at the take + 6 at the
+       earliest, so the 16-bit comparison of the two terms never sees a
+       gap word from before an idle of 2^15 cycles. A next slot whose wake
+       word is not before its END is dropped in the cycle in which that
+       word is known, 3 cycles after the take.
+   * - input stage, detector
+     - A valid flag follows the word tags. The detector counts the valid
+       words before each word, registers the longest-window energy of
+       every lead word whose window is full and valid, and keeps the
+       least of them from the wake to START. A flag records a lead that
+       held such a window but was not measured, and the minimum is
+       written as the floor at the slot start when the lead had no active
+       word or that flag is set.
+   * - APB crossing
+     - The pclk half's reset is registered and passes a two-flop
+       synchronizer into clk_core. The core half changes ack, ack_rdata
+       and ack_error only at an acknowledge or while that synchronizer
+       shows the pclk half in reset, and treats that state as a reset of
+       its request side, so an access that starts as the pclk half leaves
+       reset waits until the core half has left it too.
+   * - register file
+     - REVISION reads 0x00000103.
+
+The repairs add 66 registers, 63 of them in the input stage and the
+detector, and a 24-bit comparison there. The detect region of 3.2 holds
+62 spare flops and about ten logic gates a cluster, so 3.3 is not a
+metal-only change but a new layout.
+
+Layout
+~~~~~~
+
+The 3.3 sources are synthesized with the grade's script and laid out by
+the grade's stages and settings in 1.0's outline, pins and pin order
+(``make repair-layout``), and the spare stage of 3.1 then adds the spare
+clusters and balances the scan chains on the routed database, moving no
+cell. The LEF equals 3.2's below its generated first line (``make
+repair-pins``), so a top floorplanned for 1.0 to 3.2 takes 3.3 with new
+timing views.
+
+The 3.3 netlist has 10,245 scan flops. With the grouping of section
+"Scan balance", chain 6 and the three chains that feed it hold 5,149
+flops, so the longest chain has 1,288 (chains of 1,274 to 1,288). On 3.1's 11 um grid the farthest
+logic cell of the 3.3 placement ends 10.36 um from its cluster's point
+after the points move, and the spare stage places a cluster's outer
+cells up to 1.8 um from the point, so one OAI spare lay 11.84 um from a
+logic cell, past the spare check's 11.7 um. A grid with a half diagonal
+of 10.8 um (11.41 um on the grid, 10.09 um after the points move) holds
+every class within 11.7 um. It has 71 clusters (64 full), 1,236 cells
+(135 spare flops) and 126.5 um2, 1.75% of the 7,223 um2 of standard
+cells and taps.
+
+The goals are 3.0's: clk_core at 800 ps and hold at FF of at least
++9 ps in both modes, with setup met at every corner.
