@@ -590,3 +590,131 @@ The plan of release 3.2 (plan, section "Metal-only ECO 2 and release
      - The crossings check of bmrx_eco2 on the first ECO database
        (``make eco2-early``, run r25: frozen, structure, crossings, equiv
        and rtl passed) and in the release run.
+
+Release 3.3
+-----------
+
+The changes of release 3.3 to the plan (sections "Noise floor" and
+"Release 3.3") and to the interface specification were reviewed in the
+same way, against the requirements, before the second 3.3 layout. Rows
+R-6 and the sd_ready part of R-4 concern rules that 1.0 to 3.2 share and
+that 3.3 keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - In a back-to-back schedule a descriptor is dropped late while its
+       source still sends. The next slot's W follows the last slot that
+       woke, so its lead lies in that burst, and a floor taken from every
+       lead with an eligible window becomes the burst's power. No later
+       slot of the schedule has a lead, so weaker sources are missed
+       until software writes FLOOR.
+     - serious
+     - A lead with an active word is measured only when the last
+       earlier lead with an eligible window was not measured (plan,
+       section "Noise floor"), so one lead in a burst keeps FLOOR and a
+       floor below the noise is measured again at the second lead.
+     - Bench test floor_lead (leads of noise, without converter data,
+       with a burst through the lead and with one active word; which
+       measure, keep or refuse); make repair-tests.
+   * - R-2
+     - A write of D at least two cycles before a burst's decision cycle
+       does not set that burst's delay while an earlier burst still holds
+       D_ACTIVE, and overlapping holds keep D_ACTIVE unchanged while
+       traffic runs.
+     - serious
+     - The interface specification gives the hold of each burst once,
+       from its decision cycle to ``n_end + D_ACTIVE + 5``, and the cycle
+       after the last of overlapping holds as the one in which a waiting D
+       is taken.
+     - A simulation of the 3.3 sources outside the bench, with writes
+       inside one hold and between two overlapping bursts.
+   * - R-3
+     - The text let an acknowledge made by the core half's own reset
+       complete a pending access normally, so a write never performed
+       could report success.
+     - serious
+     - The core half changes its response only at the acknowledge of an
+       access it performed or after the pclk half is in reset, which the
+       specification now states.
+     - Bench test apb_ack with the checker bound into the APB unit (make
+       repair-tests); a simulation of the 3.3 sources outside the bench
+       with 2,380 resets placed around pending requests of both toggle
+       parities.
+   * - R-4
+     - apb_pready under rst_apb_n and sd_ready under rst_core_n and
+       rst_sched_n were said to be low while the reset lasts, but they
+       follow the synchronizers, and a descriptor accepted before
+       sd_ready falls was not accounted for.
+     - serious
+     - The Resets table gives both from the synchronizers' edges and says
+       that a descriptor accepted before sd_ready falls is dropped with
+       the queue, or taken when it reached the core first under
+       rst_sched_n.
+     - A simulation of the 3.3 sources outside the bench, 60 resets each
+       way.
+   * - R-5
+     - The COUNTERS_RC table disagreed with the rule for an access in
+       progress at a reset and gave no outcome for rst_core_n and
+       rst_apb_n together.
+     - minor
+     - The table follows the rule in section "Registers" and has a row
+       for both resets.
+     - Bench run counters_rc_resets; a simulation of the 3.3 sources
+       outside the bench with COUNTERS_RC reads under each reset.
+   * - R-6
+     - Slots of LEN 1 whose W is END - 1, 25 cycles apart, are all kept,
+       and at D of 201 or more nine to ten bursts stand between their
+       decision and their end-word read, more than the marker queue's
+       eight entries.
+     - serious
+     - None in 3.3, which mends only the faults of its release. The
+       schedule was worked through but not simulated; it is listed as
+       open in the README.
+     - Not covered.
+   * - R-7
+     - D_ACTIVE follows a write within three cycles when the block is
+       idle, but the plan's enable of u_cg_replay held no term for it.
+     - minor
+     - The plan's gate table gives the term for a D that waits to be
+       taken.
+     - A simulation of the 3.3 sources outside the bench (D_ACTIVE three cycles after the
+       write while idle).
+   * - R-8
+     - FIFO_LEVEL counted a descriptor from the second clk_core edge
+       only, while the take may come at the third.
+     - minor
+     - The same second-or-third wording in both places.
+     - Not covered in simulation, which has no setup window.
+   * - R-9
+     - The take of a descriptor that waits for the cache clear was not
+       given, and it moves the clamped W.
+     - minor
+     - Taken in cycle 256.
+     - A simulation of the 3.3 sources outside the bench (START 270: take 256, wake 262).
+   * - R-10
+     - START exactly 2^15 ahead of the timer is kept, but the text
+       required less than 2^15.
+     - minor
+     - At most 2^15 cycles ahead.
+     - A simulation of the 3.3 sources outside the bench (2^15 kept, 2^15 + 1 dropped).
+   * - R-11
+     - The sentence on the wake latch included CACHE_HOLD, which is read
+       when the write-back is served.
+     - minor
+     - CACHE_HOLD is excluded from the latch.
+     - A simulation of the 3.3 sources outside the bench; bench test cache_hold.
+   * - R-12
+     - An APB write of FLOOR during a measuring slot before the
+       detector's update is replaced, and section "Where requests meet"
+       did not say so.
+     - minor
+     - A row for FLOOR and the detector's update.
+     - A simulation of the 3.3 sources outside the bench (writes at START + 5 to + 9).
