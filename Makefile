@@ -26,7 +26,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
 
 .PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-base release record clean
 
-all: place
+all: repair-layout
 
 include tools/tools.mk
 include Makefile.flow
@@ -94,19 +94,22 @@ EARLY_OUT ?= $(BUILD)/signoff/early
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(EARLY_OUT)
 
-# CI checks release 3.3: the function checks of its sign-off configuration, the tests of the repairs on
-# the 3.3 sources and on the 3.2 RTL, and the flow through placement with its checks, side by side, the
-# flow at a lower priority. The sign-off run takes eight threads on CI's four cores, since with four the
-# mutant model was built only after the coverage model, one after the other on one core each. The reset
-# check, the long burst-count runs and the other own checks run in make signoff.
+# CI checks release 3.3 within its 20 minutes: the sign-off command's lock, design, bench, mutant and
+# coverage checks of the base sources (their bench model builds in minutes), the whole 3.3 bench and the
+# tests of the repairs in the simulator, the repair tests on the 3.2 RTL, and the 3.3 flow through
+# placement with its checks, side by side, the flow at a lower priority. The sign-off command's build of
+# the 3.3 bench model alone takes about 20 minutes on one core, so its bench, mutants and coverage of 3.3
+# run in make signoff. The sign-off run takes eight threads on CI's four cores, since with four the
+# mutant model was built only after the coverage model, one after the other on one core each.
 CI_CHECK_THREADS ?= 8
 
 # the source copy is made first, once, since all three read it
 ci:
 	$(MAKE) repair-src
-	$(MAKE) -j3 bench-signoff-repair ci-tests THREADS=$(CI_CHECK_THREADS) ci-flow-low
+	$(MAKE) -j3 bench-signoff ci-tests THREADS=$(CI_CHECK_THREADS) ci-flow-low
 
 ci-tests:
+	$(MAKE) bench-four-state $(repair_sim_vars)
 	$(MAKE) repair-tests
 	$(MAKE) repair-tests-before
 
@@ -124,8 +127,8 @@ ci-flow:
 	$(MAKE) early $(repair_placed_checks)
 
 # the whole sign-off, outside CI: every stage of release 3.3 from the sources to GDS, the sign-off
-# command and the project's own checks; a failure is the next work. The earlier releases keep their
-# own targets (signoff-base, signoff-compact, signoff-fast, signoff-spare).
+# command and the project's own checks; a failure is the next work. The earlier releases are built and
+# signed off at their release commits.
 signoff:
 	$(MAKE) signoff-repair
 
