@@ -110,8 +110,8 @@ ci:
 
 ci-tests:
 	$(MAKE) bench-four-state $(repair_sim_vars)
-	$(MAKE) repair-tests
-	$(MAKE) repair-tests-before
+	$(MAKE) repair-tests repair-hold-port
+	$(MAKE) repair-tests-before repair-hold-port-bad
 
 ci-flow-low:
 	nice -n 10 $(MAKE) ci-flow THREADS=4

@@ -230,52 +230,6 @@ eco2-masks-bad: $(ECO2_LAYOUT).gds scripts/gds_masks.py
 bench-eco2-hold: eco2-src
 	$(MAKE) --no-print-directory bench-four-state $(eco2_sim_vars) BENCH_MATCH='then=cache_hold'
 
-# The cache port beside a held write-back (interface specification, section "Where requests meet"):
-# the bench's cache_hold run with a checker bound into the cache unit of the 3.2 RTL. The bench sees an
-# APB cache command only through the clock crossing, so it cannot tell a command served in the cycle
-# of a held write-back from one served a cycle later; the checker can. It fails on a command that
-# waits in that cycle and on a run in which no command met a held write-back.
-HOLD_PORT_DIR := $(ECO2_DIR)/hold_port
-HOLD_PORT_CHECK := tests/hold_port/bmrx_hold_port_check.sv
-hold_port_sim = rc=0; taskset -c $(ECO2_CPUS) $(SIM_CMD) -f $(1)/tb/bmrx_tb.f $(HOLD_PORT_CHECK) --top bmrx_tb \
-  $(2) +period_ns=0.80001 > $(3) 2>&1 || rc=$$?
-hold_port_line := ^HOLD PORT [1-9][0-9]* APB commands beside a held write-back, [0-9]* seed reads, 0 not served$$
-
-.PHONY: eco2-hold-port eco2-hold-port-bad
-eco2-hold-port: eco2-src
-	@mkdir -p $(HOLD_PORT_DIR)
-	@$(call hold_port_sim,$(ECO2_SRC),+test=detector +then=cache_hold,$(HOLD_PORT_DIR)/run.log); \
-	  test $$rc -eq 0 || { tail -5 $(HOLD_PORT_DIR)/run.log; echo "eco2-hold-port: the run ended with $$rc"; exit 1; }
-	@! grep -e '^ERROR' -e 'BENCH FAIL' $(HOLD_PORT_DIR)/run.log
-	@grep -q '^BENCH PASS$$' $(HOLD_PORT_DIR)/run.log
-	@grep '$(hold_port_line)' $(HOLD_PORT_DIR)/run.log
-	@echo "eco2-hold-port: pass"
-
-# Two bad inputs: the grants of a copy of the 3.2 RTL taking the write-back request before the hold's
-# gate (the bench passes it, the checker must not), and a run without slots, in which no command meets
-# a held write-back
-eco2-hold-port-bad: eco2-src
-	@rm -rf $(HOLD_PORT_DIR)/bad && mkdir -p $(HOLD_PORT_DIR)/bad
-	cp -r $(ECO2_SRC) $(HOLD_PORT_DIR)/bad/src
-	sed -i 's#$(ECO2_SRC)/#$(HOLD_PORT_DIR)/bad/src/#g' $(HOLD_PORT_DIR)/bad/src/tb/bmrx_tb.f $(HOLD_PORT_DIR)/bad/src/tb/bmrx_tb.sv
-	! grep -q '$(ECO2_SRC)/' $(HOLD_PORT_DIR)/bad/src/tb/bmrx_tb.f $(HOLD_PORT_DIR)/bad/src/tb/bmrx_tb.sv
-	sed -i 's/_grant = !rst && !clearing && !wb_write/_grant = !rst \&\& !clearing \&\& !wb_req/' \
-	  $(HOLD_PORT_DIR)/bad/src/rtl/bmrx_cache.sv
-	test $$(grep -c '_grant = !rst && !clearing && !wb_req' $(HOLD_PORT_DIR)/bad/src/rtl/bmrx_cache.sv) -eq 2
-	@$(call hold_port_sim,$(HOLD_PORT_DIR)/bad/src,+test=detector +then=cache_hold,$(HOLD_PORT_DIR)/bad/ungated.log); \
-	  if [ $$rc -eq 0 ] && ! grep -q '^ERROR' $(HOLD_PORT_DIR)/bad/ungated.log; then \
-	    echo "eco2-hold-port-bad: the checker passed grants that take the ungated write-back request"; exit 1; fi
-	@grep -q '^BENCH PASS$$' $(HOLD_PORT_DIR)/bad/ungated.log && echo "eco2-hold-port-bad: the bench alone passes the ungated grants"
-	@grep -m 1 '^ERROR at .*: an APB cache command beside a held write-back was not served in that cycle' \
-	  $(HOLD_PORT_DIR)/bad/ungated.log
-	@grep '^HOLD PORT [1-9][0-9]* APB commands beside a held write-back, [0-9]* seed reads, [1-9][0-9]* not served$$' \
-	  $(HOLD_PORT_DIR)/bad/ungated.log
-	@$(call hold_port_sim,$(ECO2_SRC),+test=regs,$(HOLD_PORT_DIR)/bad/no_slot.log); \
-	  if [ $$rc -eq 0 ] && ! grep -q '^ERROR' $(HOLD_PORT_DIR)/bad/no_slot.log; then \
-	    echo "eco2-hold-port-bad: the checker passed a run in which no command met a held write-back"; exit 1; fi
-	@grep '^ERROR: no APB cache command met a held write-back, so the run shows nothing' $(HOLD_PORT_DIR)/bad/no_slot.log
-	@echo "eco2-hold-port-bad: pass, the checker fails on the ungated grants and on a run without a meeting"
-
 # release 3.2 against release 3.1 with CACHE_HOLD left at 0, where REVISION reads are the one difference
 ECO2_COMPARE_NEW_RTL ?= $(ECO2_SRC)/rtl
 ECO2_COMPARE_REF_RTL ?= $(FAST_SRC)/rtl
