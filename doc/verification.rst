@@ -1031,3 +1031,79 @@ that the map doesn't name.
      - clock report, power ratio and SLVT share on the sign-off SPEFs of
        bmrx_eco2
      - ``make eco2-checks-bad``, as for 3.0
+
+Checks of release 3.3
+---------------------
+
+The bench patch of 3.3 (``repair/tb.patch``) follows the rules of
+release 3.3 in the bench's reference and scheduling model: W on word
+indices without wrap, a descriptor whose W is not before its END dropped
+at its take, and the floor taken as the least longest-window energy of
+the lead over windows of converter data, when no lead word is active or
+the last lead with such a window was refused. The python model
+(``repair/model.patch``) follows the same rules, and the cases come from
+it (``make repair-src`` writes them into ``build/repair/src/tests/cases``).
+REVISION reads 0x00000103 in every run. The four new tests run after
+other tests in the twelve runs of the design file, each from a reset of
+all three domains: ``+test=regs +then=late_head,floor_lead``,
+``+test=resets_core +seed=1 +then=apb_ack`` and ``+test=cache_race
++seed=3 +then=wake_idle``.
+
+.. list-table:: Tests of release 3.3
+   :header-rows: 1
+
+   * - Test
+     - Rule
+     - Check
+   * - ``wake_idle``
+     - W after a long idle (interface specification, section "Slot
+       descriptors")
+     - slot A at START 700 accepted in cycle 77, slot B accepted in
+       cycle 32,162 with START 33,704 over a burst from word 33,626: B
+       wakes at 33,656 and its burst leaves with eq_burst_start in cycle
+       33,791, with no word from before W on the east port; a START
+       2^15 - 3 ahead of the timer, 800 cycles after B's END, is kept and
+       woken 48 cycles before it; one timer wrap later, with
+       ``START - WAKE_LEAD`` 10 cycles before ``END_prev + 24`` modulo
+       2^16, the slot wakes at ``START - WAKE_LEAD``
+   * - ``late_head``
+     - a descriptor whose W is not before its END is dropped at its take
+     - A {LEN 20, START 700}, D {LEN 1, START 980} and X {LEN 10, START
+       1,030} accepted in cycles 308, 313 and 317: LATE_DROPS rises by 1,
+       STATUS shows X and not D in the next slot during A, and X's burst
+       leaves in cycle 1,185; the same with X's START at 1,065, with D's
+       wake on its END (dropped) and one word before it (kept), and three
+       slots back to back in time
+   * - ``floor_lead``
+     - the floor rule (plan, section "Noise floor")
+     - slot 1 with conv_valid low from W - 2 to START + 1 keeps FLOOR at
+       0x400, and six slots with a step of +-60 from START + 20 are placed
+       at their edge; after a quiet lead measures 0, the next lead of
+       noise is refused, the one after it raises the floor and a step is
+       placed at its edge again; leads in a burst, without converter
+       data, with a burst in their middle or on their last word measure,
+       keep or refuse as the rule gives, and a core reset clears the
+       refusal; the rule's edges on exact samples
+   * - ``apb_ack``
+     - an access in progress at a reset (interface specification,
+       section "Registers")
+     - ID reads with rst_core_n or rst_apb_n falling between the read's
+       acknowledge toggle and the pclk edge that captures it: every read
+       completed without PSLVERR returns the ID, and every other one ends
+       with PSLVERR and prdata 0 or is abandoned
+
+A two-state simulation can't show a register caught while it changes,
+so ``make repair-tests`` also runs ``apb_ack`` with a checker bound into
+the APB unit (``tests/repair/bmrx_apb_ack_check.sv``). It fails when
+ack_rdata or ack_error change at a clk_core edge at which the
+acknowledge toggle differs from the pclk half's copy and the pclk half
+is not in reset, and when no reset met an acknowledge on its way. On the
+3.3 sources 30 resets met one and the response did not change. ``make
+repair-tests-before`` runs the four tests on a copy of the 3.3 sources
+with the scheduler, input stage, detector, front and APB units of 3.2
+(REVISION kept at 0x00000103): each fails with its own fault's line, the
+checker counts 30 changes in 44 meetings, the bench alone passes
+``apb_ack`` there, and a run in which no reset meets an acknowledge
+fails the checker. The checker of the cache port beside a held
+write-back (section "Checks of release 3.2") runs on the 3.3 sources as
+``make repair-hold-port`` with its bad inputs.
