@@ -140,16 +140,19 @@ signoff-base:
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
 
-# the routed DEFs of the releases against their digests, and the comparison on a list with one digest changed
+# The routed DEF of 3.3 against its digest, and the comparison on a list with the digest changed. The
+# digests of 1.0 to 3.1 (runs/routed_defs.sha256) are checked at 675f1be, which builds those layouts.
+DEFS_DIGESTS ?= runs/routed_defs_3.3.sha256
+
 .PHONY: defs-check defs-check-bad
 defs-check:
-	sha256sum --check --strict runs/routed_defs.sha256
+	sha256sum --check --strict $(DEFS_DIGESTS)
 
 defs-check-bad:
 	mkdir -p $(BUILD)/defs_bad
-	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' runs/routed_defs.sha256 \
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(DEFS_DIGESTS) \
 	  > $(BUILD)/defs_bad/routed_defs.sha256
-	! cmp -s runs/routed_defs.sha256 $(BUILD)/defs_bad/routed_defs.sha256
+	! cmp -s $(DEFS_DIGESTS) $(BUILD)/defs_bad/routed_defs.sha256
 	if sha256sum --check --strict $(BUILD)/defs_bad/routed_defs.sha256 > $(BUILD)/defs_bad/check.log 2>&1; then \
 	  echo "defs-check-bad: the comparison passed a changed digest"; exit 1; fi
 	grep ': FAILED$$' $(BUILD)/defs_bad/check.log
@@ -162,6 +165,7 @@ RELEASE_THREADS ?= 8
 
 release:
 	$(MAKE) -j1 signoff-repair SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS)
+	$(MAKE) defs-check defs-check-bad
 
 # the record of the release in runs/signoff.csv, written anew from a build whose sign-off has passed with
 # the checks that give its figures; every --release run compares its figures with it, so the release
