@@ -89,6 +89,24 @@ bmrx_fast,setup_slack_ns,0.01738
 bmrx_fast,synth_cells,39453
 bmrx_fast,timed_endpoints,52882
 bmrx_fast,wire_length_um,362794
+bmrx_repair,bench_idle_end_ns,1043.3
+bmrx_repair,bench_idle_start_ns,421.1
+bmrx_repair,bench_load_end_ns,2827.3
+bmrx_repair,bench_load_start_ns,1192.9
+bmrx_repair,bench_samples_per_cycle,8
+bmrx_repair,cell_area_um2,7257.12
+bmrx_repair,core_area_um2,17154.5
+bmrx_repair,die_area_um2,18335.8
+bmrx_repair,excepted_endpoints,734
+bmrx_repair,exceptions,13
+bmrx_repair,hold_slack_ns,0.011043
+bmrx_repair,max_delays_ns,0.8
+bmrx_repair,period_ns,0.8
+bmrx_repair,power_mw,91.8617
+bmrx_repair,setup_slack_ns,0.015964
+bmrx_repair,synth_cells,39416
+bmrx_repair,timed_endpoints,53217
+bmrx_repair,wire_length_um,375808
 bmrx_spare,bench_idle_end_ns,1043.3
 bmrx_spare,bench_idle_start_ns,421.1
 bmrx_spare,bench_load_end_ns,2827.3
