@@ -1107,3 +1107,33 @@ checker counts 30 changes in 44 meetings, the bench alone passes
 fails the checker. The checker of the cache port beside a held
 write-back (section "Checks of release 3.2") runs on the 3.3 sources as
 ``make repair-hold-port`` with its bad inputs.
+
+The sign-off command's coverage of the 3.3 bench on the 3.3 sources is
+99.6% of lines (817 of 820) and 98.4% of branches (315 of 320); the
+points left are those of 3.1 and 3.2 (three lines of the gain loop and
+the scheduler's default case), so every new line and branch is covered.
+Its mutants were caught 30 of 30 and 18 of 20 in control logic
+(``build/signoff/tb_repair_3``). Of the two control survivors, BURSTS[15]
+is the one of every release, which the long burst-count run catches. The
+other removes ``!wake_at[7]`` from the detector's record that START has
+passed. It is equivalent: that record decides only which words after
+START feed the lead's minimum, and FLOOR is written at START, before any
+of them, while the minimum restarts at the next wake. Hand mutants of
+the new lines, each run on the bench, were caught: the gap term never
+lapsing or lapsing 4 cycles early, the drop at the take disabled or off
+by one either way or not counted, the valid flag ignored, stuck at 1 or
+a word off, the valid run's threshold one off or never cleared, the last
+or the first window taken for the least, the minimum carried across a
+wake, the eligibility or floor value a stage off, seven mutants of the
+refusal, and the response registers reset by the core half's own reset
+(caught by the checker). Five survive, judged equivalent or allowed by
+the rule: the minimum's restart term at the wake and the record of
+START above, the gap term lapsing one cycle later (that gap word lies
+within the take + 6 anyway), and three margins of the APB crossing (the
+core half's guard on its acknowledge in reset, the pclk half's reset in
+the core half's reset, and the request synchronizer's reset), which
+decide only whether an access whose completion falls on the core half's
+reset edge finishes normally, as section "Registers" of the interface
+specification allows either way. ``apb_ack`` on 3.3 saw every read
+complete normally; the PSLVERR ending at a reset is covered by the other
+reset runs.
