@@ -1305,12 +1305,13 @@ timing views.
 The 3.3 netlist has 10,245 scan flops. With the grouping of section
 "Scan balance", chain 6 and the three chains that feed it hold 5,149
 flops, so the longest chain has 1,288 (chains of 1,274 to 1,288). On 3.1's 11 um grid the farthest
-logic cell of the 3.3 placement ends 10.36 um from its cluster's point
+logic cell of the first 3.3 placement (run r29) ends 10.36 um from its cluster's point
 after the points move, and the spare stage places a cluster's outer
 cells up to 1.8 um from the point, so one OAI spare lay 11.84 um from a
 logic cell, past the spare check's 11.7 um. A grid with a half diagonal
 of 10.8 um (11.41 um on the grid, 10.09 um after the points move) holds
-every class within 11.7 um. It has 71 clusters (64 full), 1,236 cells
+every class within 11.7 um (11.65 um at most, class drive, run r30). It
+has 71 clusters (64 full), 1,236 cells
 (135 spare flops) and 126.5 um2, 1.75% of the 7,223 um2 of standard
 cells and taps.
 
