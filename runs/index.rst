@@ -269,3 +269,21 @@ corner.
      - 0
      - 0
      - 10,003, 10,016, 10,082, 10,169, 10,294 and 10,294
+   * - r29
+     - ea84cc4 to 48f89fa (release 3.3, first layout)
+     - 3.3 sources, new layout of their netlist with the spare stage, sign-off of logic, layout and timing (19 passed); spare reach 11.84 um on 3.1's grid, grid set to 10.8 um; the review's row R-1 led to the refused-lead floor rule
+     - +13.3
+     - 0
+     - +11.4 func and shift
+     - 0
+     - 0
+     - 60.3% utilization on 3.1's spare grid
+   * - r30
+     - 333e531 (release 3.3)
+     - layout again from synthesis, routed, GDS, views, SIGNOFF PASS for bmrx_repair (30 passed, goals 5 of 5, record 20 of 20, without --release); record of bmrx_repair; own checks with their bad inputs; DEF rebuilt equal from a clean clone of c7f9ba4; CI passed in 941 s from a clean clone of 698844e
+     - +16.0
+     - 0
+     - +11.0 func and shift
+     - 0
+     - 0
+     - 10,301 (60.0%)
