@@ -614,6 +614,102 @@ block's +17.4 ps and its hold margin at FF +11.1 ps in both modes, as at
 3.0 and 3.1. The 3.1 record traces the VSS figure of 2.56% to the fill
 that 3.1 placed, which 3.2 keeps.
 
+Release 3.3
+-----------
+
+Release 3.3 is function 1.3 of the 1.25 GHz grade and reads REVISION
+0x00000103. It keeps every port and register of 3.2 and mends four
+faults that 1.0 to 3.2 carry (plan, section "Release 3.3"). It is a new
+layout of its own netlist in 1.0's outline, pins and pin order, with
+spare clusters and balanced scan chains as at 3.1. A top that takes 1.0
+to 3.2 takes 3.3 in the same spot: the LEF abstract
+(``views/3.3/bmrx.lef``) equals 3.2's but for its note line (``make
+repair-pins``), and the timing views, spare list and clock report are in
+``views/3.3``. Every layer of the GDS is new, so 3.3 needs a full mask
+set. The figures below are from the sign-off of bmrx_repair and the
+project's own checks in run r30.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - 1.0 to 3.2
+     - 3.3
+   * - Wake after an idle of 2^15 cycles or more since the last slot's END
+     - at the take, late, or the slot is dropped
+     - at ``W`` as the rule gives
+   * - A descriptor whose ``W`` is not before its END
+     - held in the next slot until its ``W``, then dropped; the one
+       behind it is taken then
+     - dropped 3 cycles after its take, LATE_DROPS counting 4 cycles
+       after it, and the next head taken 4 cycles after the take
+   * - A lead without converter data
+     - measures FLOOR as 0
+     - keeps FLOOR
+   * - The floor after a lead with an active word
+     - kept, also when every later lead is active
+     - kept, unless the last lead with a full window was also not
+       measured
+   * - A reset while an APB acknowledge is on its way
+     - the read can complete without PSLVERR with wrong data
+     - completes normally with its own result, or ends as the
+       interface specification, section "Registers", gives
+
+A FLOOR written by software that lies far below the noise is replaced
+by the noise at the second lead with a full window of converter data at
+the latest. The interface specification gives the take cycles, the
+counters' cycles and the span of each STATUS field for checks from the
+ports.
+
+Scan and spares of 3.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 10,245 scan flops are on eight chains of 1,274 to 1,288 flops, in the
+3.1 grouping by clock tree, with 14 links between segments; test
+patterns take 1,288 shift cycles and must be generated from the 3.3
+routed netlist (``build/repair/views/bmrx.v``), whose chain order the
+JSON of ``make repair-scan`` gives. ``views/3.3/bmrx_spares.csv`` lists
+the 1,094 spares of the 71 clusters (135 flops), each class within
+11.65 um of every logic cell (class drive, run r30).
+
+Figures of 3.3
+~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off of 3.3 (run r30) against 3.2 (run r25)
+   :header-rows: 1
+
+   * - Figure
+     - 3.2
+     - 3.3
+   * - setup at SS / TT / FF, func
+     - +17.4 / +150.0 / +208.5 ps
+     - +16.0 / +166.7 / +214.2 ps
+   * - setup at SS, shift
+     - +5,247.4 ps
+     - +5,163.1 ps
+   * - hold at FF, func and shift
+     - +11.103 ps
+     - +11.043 ps
+   * - mean clk_core arrival at SS / TT / FF
+     - 261.6 / 191.8 / 153.0 ps
+     - 263.7 / 193.8 / 154.9 ps
+   * - static drop, VDD / VSS
+     - 1.63% / 2.56%
+     - 1.65% / 1.89%
+   * - power on the workload
+     - 91.5 mW
+     - 91.9 mW
+   * - standard-cell area
+     - 7,250.1 um2
+     - 7,257.1 um2
+
+The top's setup margin at SS is the specification's clk_core uncertainty
+with the block's +16.0 ps, and its hold margin at FF +11.0 ps in both
+modes.
+
 Release 2.0
 -----------
 
