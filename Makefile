@@ -43,6 +43,7 @@ include Makefile.spare
 include Makefile.eco2
 include Makefile.repair
 include Makefile.repair_bench
+include Makefile.mend
 
 cases:
 	python3 model/gen_cases.py
