@@ -358,7 +358,7 @@ such an access after the reset.
      - RW
      - [23:0]
      - 0x000400
-     - noise floor as the energy of 16 samples; a write sets it, and a read gives the register, which the detector replaces at a slot start, while each slot uses the value latched at its wake
+     - noise floor as the energy of 16 samples; a write sets it, and a read gives the register, which the detector replaces at a slot start or end, while each slot uses the value latched at its wake
      - 1.0
    * - 0x014
      - GAIN_TARGET
@@ -378,8 +378,8 @@ such an access after the reset.
      - REVISION
      - RO
      - [15:8] MAJOR, [7:0] MINOR
-     - 0x00000103
-     - function of the block, 1.3 at release 3.3, 1.2 at 3.2 (0x00000102) and 1.1 at 1.1 to 3.1 (0x00000101); at 1.0 this address is not in the table
+     - 0x00000104
+     - function of the block, 1.4 at release 3.4, 1.3 at 3.3 (0x00000103), 1.2 at 3.2 (0x00000102) and 1.1 at 1.1 to 3.1 (0x00000101); at 1.0 this address is not in the table
      - 1.1
    * - 0x020
      - STATUS
@@ -508,11 +508,12 @@ wake. CACHE_HOLD (LOOP_CFG[7]) is not latched. It is read in the cycle
 in which the write-back would be served (section "Cache entry"), so a
 write of it after the wake still acts on that slot's write-back.
 WAKE_LEAD is read when a descriptor is taken. FLOOR is also written by
-the detector in cycle ``START + 7`` of a slot whose lead measured the
-floor (plan, section "Noise floor"), so a read from cycle ``START + 8``
-on returns the measured value while the slot still uses the one latched
-at its wake. Section "Where requests meet" gives the order of that
-update and an APB write. GAIN_TARGET is read by the gain loop for each
+the detector, in cycle ``START + 7`` of a slot whose lead measured the
+floor and in cycle ``END + 11`` of a slot whose interval measured it
+(plan, section "Noise floor"). A read from cycle ``START + 8`` or
+``END + 12`` on returns the measured value, while the slot still uses
+the one latched at its wake. Section "Where requests meet" gives the
+order of each update and an APB write. GAIN_TARGET is read by the gain loop for each
 interval, in the timer cycle that is 8 cycles after the interval's last
 word.
 
@@ -535,7 +536,11 @@ reads 0x00000101. Release 3.2 (function 1.2) adds CACHE_HOLD and reads
 0x00000102. With CACHE_HOLD at 0 every port and register of 3.2 behaves
 exactly as at 3.1, cycle for cycle, apart from the REVISION read. At
 1.0 to 3.1 bit 7 of LOOP_CFG reads 0 and ignores writes. Release 3.3 is
-function 1.3 and reads 0x00000103.
+function 1.3 and reads 0x00000103. Release 3.4 is function 1.4 and reads
+0x00000104. It measures the floor by the rule of the plan's section
+"Noise floor", which adds the measurement at the slot end, and its
+marker queue holds 16 bursts. Every other port and register behaves as
+at 3.3.
 
 Counters
 --------
@@ -677,9 +682,10 @@ Where requests meet
    * - APB write of a configuration register during a slot
      - Taken at the next wake, except GAIN_TARGET, which the next loop
        step uses, and CACHE_HOLD, which the slot's write-back uses.
-   * - APB write of FLOOR and the detector's update at a slot start
+   * - APB write of FLOOR and the detector's update at a slot start or end
      - The update is made in cycle ``START + 7`` of a slot whose lead
-       measured the floor. A write that the core performs before that
+       measured the floor, or in cycle ``END + 11`` of a slot whose
+       interval measured it. A write that the core performs before that
        cycle is replaced by the measured value, and a write performed in
        that cycle or later remains.
    * - APB write of D during a burst

@@ -137,32 +137,66 @@ before ``n_end`` stay part of the burst. When ``n_end`` comes before
 Noise floor
 ~~~~~~~~~~~
 
-At the slot start the floor can be measured from the wake lead, words
-``W`` to ``START - 1``. A lead word ``n`` is eligible when
-``n >= W + Lmax/8 - 1`` and the ``Lmax/8`` words ``n - Lmax/8 + 1`` to
-``n`` all had conv_valid high, that is, when its longest window lies in
-the lead and holds converter data only. For a lead with at least one
-eligible word the measured floor is
+The floor is measured from the detection interval of a slot, words
+``W`` to ``END - 1``, by one of two rules, and only from words whose
+windows hold converter data.
 
-``F_new = min over eligible n of E_Lmax[8n + 7] >> log2(Lmax/16)``
+At the slot start the wake lead, words ``W`` to ``START - 1``, is
+measured when none of its words is active and it holds an eligible
+word. A lead word ``n`` is eligible when ``n >= W + Lmax/8 - 1`` and the
+``Lmax/8`` words ``n - Lmax/8 + 1`` to ``n`` all had conv_valid high, so
+that its longest window lies in the lead and holds converter data only.
+The least ``E_Lmax[8n + 7] >> log2(Lmax/16)`` over the eligible lead
+words then replaces FLOOR, written by the detector in cycle
+``START + 7``.
 
-The lead is measured, and ``F_new`` replaces FLOOR from the next slot
-on, when no word of the lead is active, or when the last earlier lead
-that held an eligible word was not measured. Otherwise FLOOR is kept,
-and the lead is recorded as not measured. A lead without an eligible
-word changes neither FLOOR nor that record, and a core reset clears the
-record. The current slot keeps the floor latched at its wake in every
-case.
+When the lead is not measured, the interval is judged at the slot end.
+For a word ``n`` let ``F_n = E_Lmax[8n + 7] >> log2(Lmax/16)``, the
+floor that its longest window gives. The word is a floor word when
 
-A single burst in a lead is therefore not taken as noise. A burst that
-is on through a lead keeps FLOOR unless the lead before it with an
-eligible word was also not measured, in which case the burst's level
-becomes the floor until the next quiet lead. A floor far below the noise
-makes every word active, so the noise is measured again at the second
-lead with an eligible word at the latest. A lead without converter data
-never measures. The wake gap keeps the previous slot's burst out of the
-lead, so a lead holds a burst only when a source sends outside its
-slot. The first value of FLOOR comes from APB.
+- ``W + Lmax/8 <= n <= END - 2``, and the words ``n - Lmax/8`` to
+  ``n + 1`` all had conv_valid high, and
+- its window is flat: every ``E_16[8m + 7]`` with
+  ``n - Lmax/8 + 1 <= m <= n + 1`` is at most ``F_n + F_n * 2^M``, with
+  ``M`` the floor margin latched at the wake.
+
+These are the 16-sample windows that end on a word boundary and share a
+word with the longest window, one word to either side included. With
+``F_new`` the least ``F_n`` over the floor words and ``E_top`` the
+largest ``E_16[8m + 7]`` over the interval words ``m >= W + 1`` whose
+words ``m - 1`` and ``m`` had conv_valid high, ``F_new`` replaces FLOOR
+when
+
+``E_top > F_new + F_new * 2^M``
+
+that is, when the interval holds a 16-sample window that ``F_new`` as
+floor would find. FLOOR is then written in cycle ``END + 11``. In every
+other case FLOOR is kept. The current slot uses the floor latched at
+its wake in every case.
+
+A lead with a burst in it is never measured. A window that holds a word
+of a burst, or ends one word before it, is judged by a 16-sample window
+of that burst, so it is flat only when the burst lies within the margin
+of the window's own floor, and the interval's top must then stand above
+the margin of the least flat window, which one burst level never gives.
+A burst is therefore not taken as the floor, alone or over any number of
+slots in a row, and a level that fills the interval is never taken. The
+noise before a burst that starts inside the interval, or after one that
+ends inside it, gives the floor when it fills ``Lmax/8 + 2`` words.
+
+A floor far below the noise makes every lead word active. It is
+measured again at the end of the first slot whose interval holds
+``Lmax/8 + 2`` consecutive words of noise and a burst above the noise by
+the margin in the shortest window, or at the first lead without an
+active word. While no slot holds both, a floor below the noise stays,
+and each slot's interval is taken as a burst from its wake, because an
+interval filled with noise cannot be told from one filled with a burst.
+Two burst levels in one interval without such a run of noise, the lower
+one flat over ``Lmax/8 + 2`` words, give the lower level as the floor,
+below the louder burst by the margin, until a lead without an active
+word measures the noise again. With a floor margin below 2, a burst whose
+power varies like noise can pass as flat. Words without converter data
+never give a floor. The first value of FLOOR comes from APB.
 
 Gain
 ----
@@ -434,10 +468,23 @@ the table says otherwise.
      - 1, 1
      - a burst word is still in the code queue, apply stages or ``eq_`` registers
 
-The marker queue holds 8 bursts and the code queue 40 codes, which
-covers the most that D of 250 can hold, since bursts are at least 40
-cycles apart (16-cycle slots and the wake gap) and the loop pushes at
-most one code every 8 words.
+The marker queue holds 16 bursts. A burst's entry is pushed in its
+decision cycle, at least 13 cycles after its wake ``W`` (``n_D`` is at
+least ``W + 4``, and the decision cycle at least ``n_D + 9``, interface
+specification, section "Registers"), and leaves when its end word is
+read, in cycle ``n_end + 2 + D_ACTIVE`` with ``n_end`` at most
+``END - 1``. Successive slots end at least 25 cycles apart, because
+``W >= END_prev + 24`` and ``W < END``, so a push finds at most
+``1 + floor((D - 36) / 25)`` earlier bursts still held, and the queue
+holds at most ``2 + floor((D - 36) / 25)`` bursts, 10 at D of 250.
+
+The code queue holds 40 codes. A code leaves when the first word that it
+applies to is read, ``D_ACTIVE + 2`` cycles after that word, and the
+loop pushes one code for each burst and at most one more for each later
+interval of 8 words. The detection intervals of two slots are at least
+24 words apart, so the words of the codes held at once lie within
+``D + 3`` consecutive words and number at most ``(D + 3) / 8 + 2``
+codes, 34 at D of 250.
 
 Clocks and gating
 -----------------
@@ -1242,13 +1289,12 @@ Release 3.3
 -----------
 
 Release 3.3 is function 1.3 of the grade and reads REVISION 0x00000103.
-It keeps every register and port of 3.2 and follows the rules of the
-interface specification, section "Slot descriptors", and of the section
-"Noise floor" above, which 1.0 to 3.2 do not meet in four cases: a wake
-after an idle of 2^15 cycles or more, a descriptor whose ``W`` is not
-before its END ahead of another, a lead without converter data, and a
-reset while an APB acknowledge is on its way (interface specification,
-section "Registers").
+It keeps every register and port of 3.2 and mends four cases in which
+1.0 to 3.2 break the interface specification: a wake after an idle of
+2^15 cycles or more, a descriptor whose ``W`` is not before its END
+ahead of another, a lead without converter data, and a reset while an
+APB acknowledge is on its way (interface specification, sections "Slot
+descriptors" and "Registers"). Release 3.4 replaces its floor rule.
 
 Sources
 ~~~~~~~

@@ -300,11 +300,11 @@ of address bits 5 and 4.
 
 The BURSTS field of COUNTERS is not driven to its upper half by any of
 the ten runs. Bit 15 is first set by burst 32,768, and a slot holds at
-most one burst and lasts at least 40 cycles (16 words and the wake gap),
-so that takes at least 1.31 million clk_core cycles (1.17 ms) of slots.
-That is about five times the simulated time of all other runs together
-(about 220 us), at full activity, and the gate-level runs repeat every
-run. The sign-off mutants check therefore still counts the mutant that
+most one burst and ends at least 25 cycles after the last (a wake gap
+of 24 words and a wake before END), so that takes at least 819,000
+clk_core cycles (0.66 ms at 800 ps) of slots. That is about three times
+the simulated time of all other runs together (about 220 us), at full
+activity, and the gate-level runs repeat every run. The sign-off mutants check therefore still counts the mutant that
 only changes that bit as a survivor.
 
 The long run ``+test=burst_count`` covers it outside the ten. It sends
