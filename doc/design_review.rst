@@ -675,10 +675,9 @@ that 3.3 keeps.
        decision and their end-word read, more than the marker queue's
        eight entries.
      - serious
-     - None in 3.3, which mends only the faults of its release. The
-       schedule was worked through but not simulated; it is listed as
-       open in the README.
-     - Not covered.
+     - None in 3.3. Release 3.4 holds 16 bursts in the marker queue
+       (plan, section "Internal interfaces", bound of 10 at D of 250).
+     - Bench run marker_depth of 3.4, which fails on 3.3.
    * - R-7
      - D_ACTIVE follows a write within three cycles when the block is
        idle, but the plan's enable of u_cg_replay held no term for it.
@@ -718,3 +717,54 @@ that 3.3 keeps.
      - minor
      - A row for FLOOR and the detector's update.
      - A simulation of the 3.3 sources outside the bench (writes at START + 5 to + 9).
+
+Release 3.4
+-----------
+
+The noise-floor rule of release 3.4 and the sizing of the marker and
+code queues (plan, sections "Noise floor" and "Internal interfaces")
+were reviewed in the same way before the 3.4 layout, with each case
+simulated on the 3.4 RTL. Row F-1 led to the flat-window condition of
+the rule, which was then reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - With the interval's least longest window taken as it is, a lead
+       of 15 noise words (n = 256) before a burst of 25,600 from START
+       gives ``(15 * 256 + 25600) / 16 = 1840`` as the floor, 7.2 times
+       the noise, and later bursts of 1,024 are missed. Leads of 13 to
+       15 words do the same at a margin of 2, and so does a lead whose
+       first words are dark.
+     - serious
+     - Only flat windows count (plan, section "Noise floor"), judged by
+       the 16-sample windows that share a word with them, one word to
+       either side included.
+     - Bench run floor_burst; the review's cases with leads of 12 to 15
+       words keep FLOOR at 256 on the 3.4 RTL.
+   * - F-2
+     - A floor below the noise is not measured again when no interval
+       holds a run of noise as long as a longest window, for example
+       WAKE_LEAD 8 with bursts that fill every slot.
+     - minor
+     - The plan states the run that the measurement needs. Releases 1.0
+       to 3.2 never measured such a floor again.
+     - Bench run floor_burst (recovery with a full run of noise).
+   * - F-3
+     - At a floor margin of 0, a burst whose power varies like Gaussian
+       noise was taken as the floor in 9% of 256-word slots.
+     - minor
+     - The plan states that a measured floor needs a margin of 2 or
+       more, as the floor margin already makes a window minimum close to
+       the noise at 0 and 1.
+     - Not covered in the bench, whose noise is uniform.
+
+The review recomputed both queue bounds from the schedule rules and found
+them to hold (10 bursts and 32 codes at D of 250).

@@ -151,20 +151,19 @@ words then replaces FLOOR, written by the detector in cycle
 ``START + 7``.
 
 When the lead is not measured, the interval is judged at the slot end.
-For a word ``n`` let ``F_n = E_Lmax[8n + 7] >> log2(Lmax/16)``, the
-floor that its longest window gives. The word is a floor word when
-
-- ``W + Lmax/8 <= n <= END - 2``, and the words ``n - Lmax/8`` to
-  ``n + 1`` all had conv_valid high, and
-- its window is flat: every ``E_16[8m + 7]`` with
-  ``n - Lmax/8 + 1 <= m <= n + 1`` is at most ``F_n + F_n * 2^M``, with
-  ``M`` the floor margin latched at the wake.
-
-These are the 16-sample windows that end on a word boundary and share a
-word with the longest window, one word to either side included. With
-``F_new`` the least ``F_n`` over the floor words and ``E_top`` the
-largest ``E_16[8m + 7]`` over the interval words ``m >= W + 1`` whose
-words ``m - 1`` and ``m`` had conv_valid high, ``F_new`` replaces FLOOR
+Its 16-sample windows ``E_16[8m + 7]``, for the words ``m >= W + 1``
+whose words ``m - 1`` and ``m`` had conv_valid high, are grouped into
+bands of consecutive words. A window joins the band of the word before
+it when the band's largest window, this one included, is at most
+``1 + 2^M`` times its least, this one included, with ``M`` the floor
+margin latched at the wake. Otherwise, and after a word without a
+window, the window starts a new band. A word ``n`` is a floor word when
+the band that holds word ``n + 1`` started at word ``n - Lmax/8 + 1`` or
+earlier, so that every 16-sample window sharing a word with its longest
+window, one word to either side included, lies within the margin of the
+least of them. Its floor is ``F_n = E_Lmax[8n + 7] >> log2(Lmax/16)``.
+With ``F_new`` the least ``F_n`` over the floor words and ``E_top`` the
+largest of the interval's 16-sample windows, ``F_new`` replaces FLOOR
 when
 
 ``E_top > F_new + F_new * 2^M``
@@ -174,12 +173,12 @@ floor would find. FLOOR is then written in cycle ``END + 11``. In every
 other case FLOOR is kept. The current slot uses the floor latched at
 its wake in every case.
 
-A lead with a burst in it is never measured. A window that holds a word
-of a burst, or ends one word before it, is judged by a 16-sample window
-of that burst, so it is flat only when the burst lies within the margin
-of the window's own floor, and the interval's top must then stand above
-the margin of the least flat window, which one burst level never gives.
-A burst is therefore not taken as the floor, alone or over any number of
+A lead with a burst in it is never measured. A floor word's longest
+window lies in a band of windows within the margin of each other, so a
+window across or beside the edge of a burst that stands more than the
+margin above the noise is never a floor word, and a window inside one
+burst gives a floor that the same burst cannot exceed by the margin. A
+burst is therefore not taken as the floor, alone or over any number of
 slots in a row, and a level that fills the interval is never taken. The
 noise before a burst that starts inside the interval, or after one that
 ends inside it, gives the floor when it fills ``Lmax/8 + 2`` words.
@@ -191,12 +190,11 @@ the margin in the shortest window, or at the first lead without an
 active word. While no slot holds both, a floor below the noise stays,
 and each slot's interval is taken as a burst from its wake, because an
 interval filled with noise cannot be told from one filled with a burst.
-Two burst levels in one interval without such a run of noise, the lower
-one flat over ``Lmax/8 + 2`` words, give the lower level as the floor,
-below the louder burst by the margin, until a lead without an active
-word measures the noise again. With a floor margin below 2, a burst whose
-power varies like noise can pass as flat. Words without converter data
-never give a floor. The first value of FLOOR comes from APB.
+Two burst levels more than the margin apart in one interval without such
+a run of noise, the lower one filling ``Lmax/8 + 2`` words, give the
+lower level as the floor until a lead without an active word measures
+the noise again. Words without converter data never give a floor. The
+first value of FLOOR comes from APB.
 
 Gain
 ----
