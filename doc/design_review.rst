@@ -724,8 +724,8 @@ Release 3.4
 The noise-floor rule of release 3.4 and the sizing of the marker and
 code queues (plan, sections "Noise floor" and "Internal interfaces")
 were reviewed in the same way before the 3.4 layout, with each case
-simulated on the 3.4 RTL. Row F-1 led to the flat-window condition of
-the rule, which was then reviewed again.
+simulated on the 3.4 RTL. Row F-1 led to a flat-window condition, whose
+second review gave rows F-4 and F-5 and the band of the final rule.
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +746,7 @@ the rule, which was then reviewed again.
      - serious
      - Only flat windows count (plan, section "Noise floor"), judged by
        the 16-sample windows that share a word with them, one word to
-       either side included.
+       either side included (final form in row F-4).
      - Bench run floor_burst; the review's cases with leads of 12 to 15
        words keep FLOOR at 256 on the 3.4 RTL.
    * - F-2
@@ -761,10 +761,28 @@ the rule, which was then reviewed again.
      - At a floor margin of 0, a burst whose power varies like Gaussian
        noise was taken as the floor in 9% of 256-word slots.
      - minor
-     - The plan states that a measured floor needs a margin of 2 or
-       more, as the floor margin already makes a window minimum close to
-       the noise at 0 and 1.
+     - The plan states that a measured floor needs a margin of 1 or
+       more, since at 0 a band spans a factor of 2 only.
      - Not covered in the bench, whose noise is uniform.
+   * - F-4
+     - The second review of the rule: with flatness judged against the
+       window's own floor, 13 noise words before a burst whose first 5
+       words are at 6,400 and the rest at 25,600 give a floor of 1,792,
+       and the next slot's burst of 1,024 is missed.
+     - serious
+     - A floor word's 16-sample windows must lie within the margin of
+       the least of them, kept as a band of consecutive words (plan,
+       section "Noise floor").
+     - Bench run floor_burst; the review's case keeps FLOOR at 256 on
+       the 3.4 RTL.
+   * - F-5
+     - The second review: after 14 words of uniform noise of +-3, a
+       uniform burst of +-30 from START gave a floor of 4,515 in 4 of 12
+       seeds, from windows whose own floor held the burst.
+     - serious
+     - The band of row F-4.
+     - Six seeds of the review's case keep FLOOR at the noise on the 3.4
+       RTL.
 
 The review recomputed both queue bounds from the schedule rules and found
 them to hold (10 bursts and 32 codes at D of 250).

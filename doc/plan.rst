@@ -193,8 +193,11 @@ interval filled with noise cannot be told from one filled with a burst.
 Two burst levels more than the margin apart in one interval without such
 a run of noise, the lower one filling ``Lmax/8 + 2`` words, give the
 lower level as the floor until a lead without an active word measures
-the noise again. Words without converter data never give a floor. The
-first value of FLOOR comes from APB.
+the noise again. With a floor margin of 0 a band spans a factor of 2
+only, and a long burst whose power varies like Gaussian noise can hold a
+window twice its least flat one, so a measured floor needs a margin of 1
+or more. Words without converter data never give a floor. The first
+value of FLOOR comes from APB.
 
 Gain
 ----
