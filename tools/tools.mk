@@ -104,3 +104,26 @@ repair-eq: $(REPAIR_SYNTH_DIR)/bmrx.v
 	EQ_WORK=build/repair/eq $(EQCHECK) $(REPAIR_SYNTH_DIR)/bmrx.v $(REPAIR_SYNTH_DIR)/stages $(NUM_WINDOWS) $(REPAIR_RTL_FILES) \
 		> build/repair/eq/run.log 2>&1 || { tail -20 build/repair/eq/run.log; exit 1; }
 	grep -h Verdict build/repair/eq/run.log
+
+# release 3.4: the 3.4 sources with the grade's script and constraints; only the patches that change the
+# RTL start a new synthesis
+MEND_SYNTH_DIR := build/mend/synth
+MEND_RTL_FILES = $(sort $(wildcard build/mend/src/rtl/*.sv))
+MEND_RTL_PATCHES := $(sort $(shell grep -l '^+++ [^ ]*rtl/' mend/*.patch 2>/dev/null))
+
+$(MEND_SYNTH_DIR)/bmrx.v: $(call stamp,mend_synth,tools/synth_fast.tcl constraints/bmrx_func.sdc constraints/bmrx_fast_func.sdc $(RTL_FILES) eco/rtl.patch $(wildcard fast/*.patch) eco/eco2/rtl.patch $(REPAIR_RTL_PATCHES) $(MEND_RTL_PATCHES),$(NUM_WINDOWS)) build/fast/constraints/bmrx_func.sdc \
+  | build/mend/src/design.json
+	mkdir -p $(MEND_SYNTH_DIR)
+	rm -rf $(MEND_SYNTH_DIR)/bmrx.v $(MEND_SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(MEND_SYNTH_DIR)/run.json tools/synth_fast.tcl $(NUM_WINDOWS) $(MEND_SYNTH_DIR) $(MEND_SYNTH_DIR)/stages \
+		build/fast/constraints/bmrx_func.sdc $(MEND_RTL_FILES) > $(MEND_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -30 $(MEND_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(MEND_SYNTH_DIR)/synth.log
+
+.PHONY: mend-synth mend-eq
+mend-synth: $(MEND_SYNTH_DIR)/bmrx.v
+mend-eq: $(MEND_SYNTH_DIR)/bmrx.v
+	mkdir -p build/mend/eq
+	EQ_WORK=build/mend/eq $(EQCHECK) $(MEND_SYNTH_DIR)/bmrx.v $(MEND_SYNTH_DIR)/stages $(NUM_WINDOWS) $(MEND_RTL_FILES) \
+		> build/mend/eq/run.log 2>&1 || { tail -20 build/mend/eq/run.log; exit 1; }
+	grep -h Verdict build/mend/eq/run.log
