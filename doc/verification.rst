@@ -1032,6 +1032,65 @@ that the map doesn't name.
        bmrx_eco2
      - ``make eco2-checks-bad``, as for 3.0
 
+Checks of release 3.4
+---------------------
+
+The bench patch of 3.4 (``mend/tb.patch``) follows the floor rule of
+release 3.4 (plan, section "Noise floor") in the bench's reference, and
+the python model (``mend/model.patch``), from which the cases come,
+follows it too. REVISION reads 0x00000104 in every run. The two new
+tests run after other tests in the twelve runs of the design file, each
+from a reset of all three domains: ``+test=resets_core +seed=4
++then=floor_burst`` and ``+test=resets_side +seed=5 +then=marker_depth``.
+
+.. list-table:: Tests of release 3.4
+   :header-rows: 1
+
+   * - Test
+     - Rule
+     - Check
+   * - ``floor_burst``
+     - the floor rule (plan, section "Noise floor")
+     - over noise of +-4 (FLOOR 0x400), two and then four slots of LEN 4
+       172 cycles apart from START 700, each with a burst of +-60 from
+       two words before its wake, then one with +-30 from inside its
+       slot: every burst leaves the east port, FLOOR reads 0x400 after
+       each slot, and the last burst starts in cycle 1,181; ten and six
+       back-to-back slots of LEN 16 with bursts from six words before W,
+       with noise after each burst and with bursts that fill every
+       longest window of their interval; FLOOR written 0 or 0x40, or
+       measured at 0x40 on noise of +-1 before the noise rises: a slot
+       of noise keeps it, the next slot with a burst from START + 20
+       measures 0x400 at its end, and the two after it are placed at the
+       edge; leads without converter data; a weak burst that keeps FLOOR
+   * - ``marker_depth``
+     - every slot whose W is before its END is kept, at every D
+       (interface specification, section "Slot descriptors")
+     - slot 0 {LEN 1, START 684} and 24 slots of LEN 1 with
+       ``START = END_prev + 9`` over a burst of +-70, at D of 250, 249,
+       225, 201 and 104: every burst leaves with its words, markers and
+       source, slot 0's end word in cycle 956 at D of 250, each later one
+       in cycle ``W + D + 7``
+   * - ``floor_lead``
+     - the floor rule
+     - the 3.3 test, with the expectations of the 3.4 rule: a lead with
+       an active word is not measured, and the slot's interval is judged
+       at its end
+
+A checker bound into the replay unit (``tests/mend``, RTL only) counts
+the bursts and codes held in the two queues in every cycle of
+``marker_depth`` and fails when a push meets a full queue or when no
+cycle held more than 8 bursts. ``make mend-tests`` runs the three tests
+with it. At D of 250 the marker queue held at most 10 bursts and the
+code queue 31 codes, with pushes 13 to 15 cycles after W and end-word
+reads in cycle ``n_end + D + 2``, as the plan's bound gives (10 at D of
+250, 9 at 225, 8 at 201 and 4 at 104). ``make mend-tests-before`` runs
+them on a copy of the 3.4 sources with the 3.3 detector and marker queue
+(REVISION kept at 0x104): floor_burst fails with FLOOR 0x38400 in the
+lead of the second slot, marker_depth with slot 0's end word without
+eq_burst_end in cycle 956 and the checker with 9 bursts in the queue,
+and floor_lead with a floor measured where the 3.4 rule keeps it.
+
 Checks of release 3.3
 ---------------------
 
