@@ -26,7 +26,7 @@ stamp = $(shell mkdir -p $(BUILD)/stamp; \
 
 .PHONY: all cases model-test bench-signoff bench-signoff-eco1 signoff signoff-base release record clean
 
-all: repair-layout
+all: mend-layout
 
 include tools/tools.mk
 include Makefile.flow
@@ -44,6 +44,7 @@ include Makefile.eco2
 include Makefile.repair
 include Makefile.repair_bench
 include Makefile.mend
+include Makefile.mend_bench
 
 cases:
 	python3 model/gen_cases.py
@@ -95,43 +96,45 @@ EARLY_OUT ?= $(BUILD)/signoff/early
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(EARLY_OUT)
 
-# CI checks release 3.3 within its 20 minutes: the sign-off command's lock, design, bench, mutant and
-# coverage checks of the base sources (their bench model builds in minutes), the whole 3.3 bench and the
-# tests of the repairs in the simulator, the repair tests on the 3.2 RTL, and the 3.3 flow through
-# placement with its checks, side by side, the flow at a lower priority. The sign-off command's build of
-# the 3.3 bench model alone takes about 20 minutes on one core, so its bench, mutants and coverage of 3.3
-# run in make signoff. The sign-off run takes eight threads on CI's four cores, since with four the
-# mutant model was built only after the coverage model, one after the other on one core each.
+# CI checks release 3.4 within its 20 minutes: the sign-off command's lock, design, bench, mutant and
+# coverage checks of the base sources (their bench model builds in minutes), the whole 3.4 bench and the
+# tests of the mended faults in the simulator, those tests on the 3.3 RTL, the repair tests of 3.3, and
+# the 3.4 flow through placement with its checks, side by side, the flow at a lower priority. The
+# sign-off command's build of the 3.3 bench model alone took about 20 minutes on one core, so its bench,
+# mutants and coverage of 3.4 run in make signoff. The sign-off run takes eight threads on CI's four
+# cores, since with four the mutant model was built only after the coverage model, one after the other
+# on one core each.
 CI_CHECK_THREADS ?= 8
 
 # the source copy is made first, once, since all three read it
 ci:
-	$(MAKE) repair-src
+	$(MAKE) mend-src
 	$(MAKE) -j3 bench-signoff ci-tests THREADS=$(CI_CHECK_THREADS) ci-flow-low
 
 ci-tests:
-	$(MAKE) bench-four-state $(repair_sim_vars)
-	$(MAKE) repair-tests repair-hold-port
-	$(MAKE) repair-tests-before repair-hold-port-bad
+	$(MAKE) bench-four-state $(mend_sim_vars)
+	$(MAKE) mend-tests mend-hold-port
+	$(MAKE) mend-tests-before mend-hold-port-bad
+	$(MAKE) repair-tests repair-tests-before
 
 ci-flow-low:
 	nice -n 10 $(MAKE) ci-flow THREADS=4
 
-repair_placed_checks = $(repair_vars) EQ_STAGES=$(REPAIR_SYNTH_DIR)/stages EQ_RTL_DIR=$(REPAIR_SRC)/rtl \
-  EQ_DIR=$(REPAIR_DIR)/eq_placed EARLY_CONFIG=signoff/bmrx_repair.toml EARLY_OUT=$(BUILD)/signoff/early_repair
+mend_placed_checks = $(mend_vars) EQ_STAGES=$(MEND_SYNTH_DIR)/stages EQ_RTL_DIR=$(MEND_SRC)/rtl \
+  EQ_DIR=$(MEND_DIR)/eq_placed EARLY_CONFIG=signoff/bmrx_mend.toml EARLY_OUT=$(BUILD)/signoff/early_mend
 
 ci-flow:
-	$(MAKE) repair-place
-	$(MAKE) check-floorplan check-placed check-placed-bad $(repair_placed_checks)
-	$(MAKE) scan $(repair_placed_checks)
-	$(MAKE) eq-placed $(repair_placed_checks)
-	$(MAKE) early $(repair_placed_checks)
+	$(MAKE) mend-place
+	$(MAKE) check-floorplan check-placed check-placed-bad $(mend_placed_checks)
+	$(MAKE) scan $(mend_placed_checks)
+	$(MAKE) eq-placed $(mend_placed_checks)
+	$(MAKE) early $(mend_placed_checks)
 
-# the whole sign-off, outside CI: every stage of release 3.3 from the sources to GDS, the sign-off
-# command and the project's own checks; a failure is the next work. The earlier releases are built and
-# signed off at their release commits.
+# the whole sign-off, outside CI: every stage of release 3.4 from the sources to GDS, the sign-off
+# command and the project's own checks; a failure is the next work. Release 3.3 stays buildable with
+# make signoff-repair, and the earlier releases are built and signed off at their release commits.
 signoff:
-	$(MAKE) signoff-repair
+	$(MAKE) signoff-mend
 
 # release 1.0
 signoff-base:
@@ -141,9 +144,11 @@ signoff-base:
 	signoff run signoff/bmrx.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bmrx
 	$(MAKE) checks checks-bad
 
-# The routed DEF of 3.3 against its digest, and the comparison on a list with the digest changed. The
-# digests of 1.0 to 3.1 (runs/routed_defs.sha256) are checked at 675f1be, which builds those layouts.
-DEFS_DIGESTS ?= runs/routed_defs_3.3.sha256
+# The routed DEF of 3.4 against its digest, and the comparison on a list with the digest changed. The
+# digest of 3.3 is in runs/routed_defs_3.3.sha256 (DEFS_DIGESTS=runs/routed_defs_3.3.sha256 after make
+# repair-layout), and those of 1.0 to 3.1 (runs/routed_defs.sha256) are checked at 675f1be, which builds
+# those layouts.
+DEFS_DIGESTS ?= runs/routed_defs_3.4.sha256
 
 .PHONY: defs-check defs-check-bad
 defs-check:
@@ -165,7 +170,7 @@ defs-check-bad:
 RELEASE_THREADS ?= 8
 
 release:
-	$(MAKE) -j1 signoff-repair SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS)
+	$(MAKE) -j1 signoff-mend SIGNOFF_FLAGS=--release THREADS=$(RELEASE_THREADS)
 	$(MAKE) defs-check defs-check-bad
 
 # the record of the release in runs/signoff.csv, written anew from a build whose sign-off has passed with
@@ -173,7 +178,7 @@ release:
 # run leaves it as it is
 RECORD_THREADS ?= 14
 record_checks := bench,size,placement,routing,power,slack,constrained,exceptions
-release_configs := bmrx_repair
+release_configs := bmrx_mend
 
 record:
 	for config in $(release_configs); do \

@@ -1077,7 +1077,7 @@ from a reset of all three domains: ``+test=resets_core +seed=4
        an active word is not measured, and the slot's interval is judged
        at its end
 
-A checker bound into the replay unit (``tests/mend``, RTL only) counts
+A checker bound into the block (``tests/mend``, RTL only) counts
 the bursts and codes held in the two queues in every cycle of
 ``marker_depth`` and fails when a push meets a full queue or when no
 cycle held more than 8 bursts. ``make mend-tests`` runs the three tests

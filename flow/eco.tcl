@@ -10,6 +10,10 @@ propagate_clocks
 save_stage 7_eco
 write_verilog -remove_cells $finish_fill_cells $results_dir/7_eco.v
 extract_parasitics -for_timing -ext_model_file $extraction_rules
+if {[info exists eco_reread_constraints] && $eco_reread_constraints} {
+  read_constraints
+  propagate_clocks
+}
 report_layout_timing "eco: before"
 
 # the ends that still fail setup at the slow corner or hold at the fast one in either mode, within the
