@@ -1364,3 +1364,40 @@ cells and taps.
 
 The goals are 3.0's: clk_core at 800 ps and hold at FF of at least
 +9 ps in both modes, with setup met at every corner.
+
+Release 3.4
+-----------
+
+Release 3.4 is function 1.4 of the grade and reads REVISION 0x00000104.
+It keeps every register and port of 3.3 and mends two faults that
+releases 1.0 to 3.3 carry: the floor of 3.3 could be set by a burst that
+was on through two leads in a row, and slots of LEN 1 whose ``W`` is
+``END - 1`` overflowed the marker queue of 8 bursts at D of 211 or more.
+Its floor rule is the one of section "Noise floor", and its queues are
+sized in section "Internal interfaces".
+
+Sources
+~~~~~~~
+
+The RTL, bench, model and design-file changes are patches in mend/,
+applied after the patches of 3.3 (``make mend-src``).
+
+.. list-table:: RTL changes of release 3.4
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - detector
+     - A lead is measured only when none of its words is active. For the
+       slot end the detector keeps a band of consecutive 16-sample
+       windows within the margin of the band's least, the least
+       longest-window energy of the words whose windows lie in a band of
+       17 windows, and the largest 16-sample window of the interval. Two
+       cycles after the interval's last word at the word stage it
+       compares that largest window with the threshold of the least
+       floor and writes the floor.
+   * - replay unit
+     - The marker queue holds 16 bursts, with 4-bit pointers and a
+       5-bit count.
+   * - register file
+     - REVISION reads 0x00000104.

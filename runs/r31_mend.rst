@@ -73,7 +73,7 @@ burst.
      - 256
      - 256
    * - lead of 13 words, 5 words of 6,400, then 25,600
-     - 256 or more
+     - not run
      - 1,792, next weak burst missed
      - 256
    * - lead of 14 words of uniform noise, uniform burst of +-30
