@@ -671,7 +671,7 @@ that 3.3 keeps.
        outside the bench with COUNTERS_RC reads under each reset.
    * - R-6
      - Slots of LEN 1 whose W is END - 1, 25 cycles apart, are all kept,
-       and at D of 201 or more nine to ten bursts stand between their
+       and at D of 211 or more nine to ten bursts stand between their
        decision and their end-word read, more than the marker queue's
        eight entries.
      - serious
