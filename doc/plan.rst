@@ -1401,3 +1401,29 @@ applied after the patches of 3.3 (``make mend-src``).
        5-bit count.
    * - register file
      - REVISION reads 0x00000104.
+
+Layout
+~~~~~~
+
+The 3.4 sources are synthesized with the grade's script and laid out by
+the grade's stages in 1.0's outline, pins and pin order (``make
+mend-layout``), and the spare stage of 3.1 then adds the spare clusters
+and balances the scan chains on the routed database. The LEF equals
+3.3's below its generated first line (``make mend-pins``). The ECO stage
+of 3.4 reads the constraints again after extraction, because the port
+delays follow a reference clock pin whose arrival it otherwise keeps
+from before extraction, and repairs hold up to 14 ps
+(``flow/mend_settings.tcl``).
+
+The 3.4 netlist has 10,844 scan flops. With the grouping of section
+"Scan balance", chain 6 and the three chains that feed it hold 5,449
+flops, so the longest chain has 1,363. On 3.3's grid of 10.8 um a hold
+buffer of the replay region lay 10.08 um from its cluster's point, on
+the side away from the cluster's AND and drive cells, which then
+reached 12.11 and 11.94 um (run r31). A grid with a half diagonal of
+10.4 um brings every logic cell within 9.50 um of a point and every
+class within 11.7 um (11.20 um at most, class select, run r31), with 78
+clusters and 1,368 cells.
+
+The goals are 3.0's: clk_core at 800 ps and hold at FF of at least
++9 ps in both modes, with setup met at every corner.
