@@ -287,3 +287,12 @@ corner.
      - 0
      - 0
      - 10,301 (60.0%)
+   * - r31
+     - fb96c40 to 51ce69e (release 3.4, two layouts)
+     - 3.4 sources and tests, two reviews of the floor rule (rows F-1, F-4 and F-5 led to the band of flat windows), new layout with the spare stage and the sign-off's timing checks; first layout's shift hold +8.6 ps at FF, second with the ECO reading the constraints after extraction; spare grid 10.4 um, chains of at most 1,363
+     - +16.4
+     - 0
+     - +13.1 func and shift (first layout +10.6 func, +8.6 shift)
+     - 0
+     - 0 router markers
+     - 60.4% utilization at placement
