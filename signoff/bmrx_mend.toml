@@ -7,6 +7,11 @@ name = "bmrx_mend"
 # design file gives clk_core 0.80001 ns, as at 3.0 to 3.3, while the constraints time 800 ps.
 design = "build/mend/src/design.json"
 
+# The 3.4 bench compiles into one model source of about 720,000 lines, which the C++ compiler did not
+# finish within the sign-off command's 60 minutes (the coverage model in run r32), so every tool's
+# time-out is tripled.
+patience = 3
+
 # the layout to judge; -D layout=build/mend/pnr/7_eco judges the routed database before the spare stage
 [vars]
 layout = "build/mend/pnr/mend"
