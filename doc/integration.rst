@@ -614,6 +614,94 @@ block's +17.4 ps and its hold margin at FF +11.1 ps in both modes, as at
 3.0 and 3.1. The 3.1 record traces the VSS figure of 2.56% to the fill
 that 3.1 placed, which 3.2 keeps.
 
+Release 3.4
+-----------
+
+Release 3.4 is function 1.4 of the 1.25 GHz grade and reads REVISION
+0x00000104. It keeps every port and register of 3.3 and mends two
+faults (plan, section "Release 3.4"). It is a new layout of its own
+netlist in 1.0's outline, pins and pin order, with spare clusters and
+balanced scan chains. A top that takes 1.0 to 3.3 takes 3.4 in the same
+spot: the LEF abstract (``views/3.4/bmrx.lef``) equals 3.3's but for its
+note line (``make mend-pins``), and the timing views, spare list and
+clock report are in ``views/3.4``. Every layer of the GDS is new, so 3.4
+needs a full mask set. Release 3.4 is not signed off (README). The
+figures below are from the sign-off run r32 from a clean checkout, and
+the project's own checks on the working build's equal layout.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - 3.3
+     - 3.4
+   * - The floor after a lead with an active word
+     - kept, unless the last lead with a full window was also not
+       measured, so a burst in two leads in a row becomes FLOOR
+     - kept at the slot start; at the slot end the least flat window of
+       the interval is taken when the interval also holds a window above
+       its threshold (plan, section "Noise floor")
+   * - FLOOR written by the detector
+     - in cycle ``START + 7``
+     - in cycle ``START + 7`` after a quiet lead, or ``END + 11`` after
+       the interval's judgement
+   * - Slots of LEN 1 whose W is END - 1, at D of 211 or more
+     - a burst's end marker is overwritten and the burst runs on
+     - every burst leaves with its markers; at most 10 bursts are held at
+       D of 250
+
+A FLOOR written by software that lies far below the noise is replaced
+at the end of the first slot whose interval holds 18 consecutive words
+of noise and a burst above them by the floor margin, or at the first
+lead without an active word. Until then each slot's interval leaves the
+east port as a burst from its wake.
+
+Scan and spares of 3.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 10,844 scan flops are on eight chains of 1,348 to 1,363
+flops, in the 3.1 grouping by clock tree; test patterns take
+1,363 shift cycles and must be generated from the 3.4 routed
+netlist (``build/mend/views/bmrx.v``), whose chain order the JSON of
+``make mend-scan`` gives. ``views/3.4/bmrx_spares.csv`` lists the
+1,212 spares of the 78 clusters, each class within 11.20 um of
+every logic cell (class select, run r32).
+
+Figures of 3.4
+~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off of 3.4 (run r32) against 3.3 (run r30)
+   :header-rows: 1
+
+   * - Figure
+     - 3.3
+     - 3.4
+   * - setup at SS / TT / FF, func
+     - +16.0 / +166.7 / +214.2 ps
+     - +16.4 / +139.8 / +197.6 ps
+   * - setup at SS, shift
+     - +5,163.1 ps
+     - +5,019.0 ps
+   * - hold at FF, func and shift
+     - +11.043 ps
+     - +13.085 ps
+   * - static drop, VDD / VSS
+     - 1.65% / 1.89%
+     - 1.74% / 1.79%
+   * - power on the workload
+     - 91.9 mW
+     - 92.6 mW
+   * - standard-cell area
+     - 7,257.1 um2
+     - 7,658.2 um2
+
+The top's setup margin at SS is the specification's clk_core uncertainty
+with the block's +16.4 ps, and its hold margin at FF +13.1 ps in both
+modes.
+
 Release 3.3
 -----------
 

@@ -1091,6 +1091,21 @@ lead of the second slot, marker_depth with slot 0's end word without
 eq_burst_end in cycle 956 and the checker with 9 bursts in the queue,
 and floor_lead with a floor measured where the 3.4 rule keeps it.
 
+The sign-off command's coverage of the 3.4 bench on the 3.4 sources is
+99.7% of lines and 98.5% of branches, and its mutants were caught 100%
+and 90% in control logic (``build/signoff/mend_func34``, with the
+configuration's ``patience = 3``; in the clean-checkout run r32 the
+coverage model's compile ran past the 60-minute time-out, while the
+mutants gave the same figures). The two control survivors are those of
+3.3: BURSTS[15], which the long burst-count run catches, and the
+detector's record that START has passed with ``!wake_at[7]`` removed.
+That one is still equivalent at 3.4: the record then holds for one cycle
+only, so every interval word but START and START + 1 counts as a lead
+word, yet the lead's minimum is read only at START, the flag of a
+measured lead is set only there, and the minimum restarts at the next
+wake. The interval's judgement does not read the record. No hand
+mutants were made of the lines that 3.4 adds.
+
 Checks of release 3.3
 ---------------------
 

@@ -296,3 +296,12 @@ corner.
      - 0
      - 0 router markers
      - 60.4% utilization at placement
+   * - r32
+     - 51ce69e (release 3.4, clean checkout)
+     - make signoff from a clean clone: layout rebuilt with a DEF equal to r31's, own checks before the command passed, SIGNOFF FAIL for bmrx_mend (28 passed, coverage ended on its 60-minute time-out); with patience 3 (12e4515) bench, coverage and mutants passed in the working build; 10,993 s
+     - +16.4
+     - 0
+     - +13.1 func and shift
+     - 0
+     - 0
+     - 7,658 (62.4%)

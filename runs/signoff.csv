@@ -125,3 +125,21 @@ bmrx_spare,setup_slack_ns,0.01738
 bmrx_spare,synth_cells,39453
 bmrx_spare,timed_endpoints,52882
 bmrx_spare,wire_length_um,364700
+bmrx_mend,bench_idle_end_ns,1043.3
+bmrx_mend,bench_idle_start_ns,421.1
+bmrx_mend,bench_load_end_ns,2827.3
+bmrx_mend,bench_load_start_ns,1192.9
+bmrx_mend,bench_samples_per_cycle,8
+bmrx_mend,cell_area_um2,7658.19
+bmrx_mend,core_area_um2,17154.5
+bmrx_mend,die_area_um2,18335.8
+bmrx_mend,excepted_endpoints,736
+bmrx_mend,exceptions,13
+bmrx_mend,hold_slack_ns,0.013085
+bmrx_mend,max_delays_ns,0.8
+bmrx_mend,period_ns,0.8
+bmrx_mend,power_mw,92.6008
+bmrx_mend,setup_slack_ns,0.016437
+bmrx_mend,synth_cells,42096
+bmrx_mend,timed_endpoints,56206
+bmrx_mend,wire_length_um,390795
