@@ -97,13 +97,13 @@ early: $(PNR_DIR)/3_place.odb
 	signoff run $(EARLY_CONFIG) --early $(PNR_DIR)/3_place.def -j $(THREADS) --out $(EARLY_OUT)
 
 # CI checks release 3.4 within its 20 minutes: the sign-off command's lock, design, bench, mutant and
-# coverage checks of the base sources (their bench model builds in minutes), the whole 3.4 bench and the
-# tests of the mended faults in the simulator, those tests on the 3.3 RTL, the repair tests of 3.3, and
-# the 3.4 flow through placement with its checks, side by side, the flow at a lower priority. The
-# sign-off command's build of the 3.3 bench model alone took about 20 minutes on one core, so its bench,
-# mutants and coverage of 3.4 run in make signoff. The sign-off run takes eight threads on CI's four
-# cores, since with four the mutant model was built only after the coverage model, one after the other
-# on one core each.
+# coverage checks of the base sources (their bench model builds in minutes), the whole 3.4 bench, the
+# tests of the mended faults and the hand mutants of the floor rule in the simulator, those tests on the
+# 3.3 RTL, the repair tests of 3.3, and the 3.4 flow through placement with its checks, side by side, the
+# flow at a lower priority. The sign-off command's build of the 3.3 bench model alone took about 20
+# minutes on one core, so its bench, mutants and coverage of 3.4 run in make signoff. The sign-off run
+# takes eight threads on CI's four cores, since with four the mutant model was built only after the
+# coverage model, one after the other on one core each.
 CI_CHECK_THREADS ?= 8
 
 # the source copy is made first, once, since all three read it
@@ -113,8 +113,8 @@ ci:
 
 ci-tests:
 	$(MAKE) bench-four-state $(mend_sim_vars)
-	$(MAKE) mend-tests mend-hold-port
-	$(MAKE) mend-tests-before mend-hold-port-bad
+	$(MAKE) mend-tests mend-hold-port mend-hand-mutants
+	$(MAKE) mend-tests-before mend-hold-port-bad mend-hand-mutants-bad
 	$(MAKE) repair-tests repair-tests-before
 
 ci-flow-low:

@@ -1062,7 +1062,15 @@ from a reset of all three domains: ``+test=resets_core +seed=4
        measured at 0x40 on noise of +-1 before the noise rises: a slot
        of noise keeps it, the next slot with a burst from START + 20
        measures 0x400 at its end, and the two after it are placed at the
-       edge; leads without converter data; a weak burst that keeps FLOOR
+       edge; leads without converter data; a weak burst that keeps FLOOR;
+       nine slots at the interval's edges, each from a fresh start with
+       FLOOR read at START + 8 and after the END: a burst from START - 3,
+       - 2, - 1, + 0 and + 1 (the lead is measured only when word
+       START - 1 is not active), word W at +-3 before a burst in the lead
+       (the window across the wake starts no band: 0x400, not 0x3E4), a
+       dark lead with a burst on the last one or two words (the top is
+       the last word's window), and a band from the wake with FLOOR
+       0x1000 (the window across the wake joins no band: 0xAC0)
    * - ``marker_depth``
      - every slot whose W is before its END is kept, at every D
        (interface specification, section "Slot descriptors")
@@ -1103,8 +1111,27 @@ That one is still equivalent at 3.4: the record then holds for one cycle
 only, so every interval word but START and START + 1 counts as a lead
 word, yet the lead's minimum is read only at START, the flag of a
 measured lead is set only there, and the minimum restarts at the next
-wake. The interval's judgement does not read the record. No hand
-mutants were made of the lines that 3.4 adds.
+wake. The interval's judgement does not read the record.
+
+Sixteen hand mutants of the floor lines that 3.4 adds to the detector
+are listed in ``tests/mend/hand_mutants.tsv``, each with the bench run
+that must fail on it and what it changes (band limits and joins, the
+band's length, the least flat window and the top, the threshold and its
+margin, the judgement at the slot end and after a measured lead, the
+shortest window across the wake). Against the bench of the first 3.4
+release commit four of them passed every run: a lead whose last word is
+active measured as quiet, the window across the wake counted or joining
+the first band, and the slot end judged one word early. The edge slots
+of ``floor_burst`` were added for them. ``make mend-hand-mutants``
+applies each mutant to a copy of ``bmrx_detector.sv`` and runs its
+listed run, which must end with an error line; it found 16 of 16 killed
+(run r33). ``make mend-hand-mutants-bad`` gives it the lead mutant with
+``floor_lead``, a run that does not reach the case, and passes only when
+the check reports that mutant as surviving. The marker queue's change
+is its depth; the 3.3 queue of 8 entries is the mutant that
+``mend-tests-before`` runs. By the plan's bound no schedule holds more
+than 10 bursts, so a queue of 10 to 15 entries would behave as the one
+of 16; no mutant of the depth was run.
 
 Checks of release 3.3
 ---------------------
