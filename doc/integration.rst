@@ -625,9 +625,10 @@ balanced scan chains. A top that takes 1.0 to 3.3 takes 3.4 in the same
 spot: the LEF abstract (``views/3.4/bmrx.lef``) equals 3.3's but for its
 note line (``make mend-pins``), and the timing views, spare list and
 clock report are in ``views/3.4``. Every layer of the GDS is new, so 3.4
-needs a full mask set. Release 3.4 is not signed off (README). The
-figures below are from the sign-off run r32 from a clean checkout, and
-the project's own checks on the working build's equal layout.
+needs a full mask set. Release 3.4 is signed off by run r33, ``make
+signoff`` from a clean checkout of commit d34912b (README). The figures
+below are from that run, the sign-off command's and the project's own
+checks on its layout, whose routed DEF equals r31's and r32's.
 
 What software sees
 ~~~~~~~~~~~~~~~~~~
@@ -668,12 +669,12 @@ flops, in the 3.1 grouping by clock tree; test patterns take
 netlist (``build/mend/views/bmrx.v``), whose chain order the JSON of
 ``make mend-scan`` gives. ``views/3.4/bmrx_spares.csv`` lists the
 1,212 spares of the 78 clusters, each class within 11.20 um of
-every logic cell (class select, run r32).
+every logic cell (class select, run r33).
 
 Figures of 3.4
 ~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off of 3.4 (run r32) against 3.3 (run r30)
+.. list-table:: Sign-off of 3.4 (run r33) against 3.3 (run r30)
    :header-rows: 1
 
    * - Figure

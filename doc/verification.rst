@@ -1100,11 +1100,12 @@ eq_burst_end in cycle 956 and the checker with 9 bursts in the queue,
 and floor_lead with a floor measured where the 3.4 rule keeps it.
 
 The sign-off command's coverage of the 3.4 bench on the 3.4 sources is
-99.7% of lines and 98.5% of branches, and its mutants were caught 100%
-and 90% in control logic (``build/signoff/mend_func34``, with the
-configuration's ``patience = 3``; in the clean-checkout run r32 the
-coverage model's compile ran past the 60-minute time-out, while the
-mutants gave the same figures). The two control survivors are those of
+99.7% of lines and 98.5% of branches, with no line or branch of the
+detector or the marker queue uncovered, and its mutants were caught
+100% and 90% in control logic (run r33, ``make signoff`` from a clean
+checkout, with the configuration's ``patience = 3``; in the earlier
+clean-checkout run r32 the coverage model's compile ran past the
+60-minute time-out). The two control survivors are those of
 3.3: BURSTS[15], which the long burst-count run catches, and the
 detector's record that START has passed with ``!wake_at[7]`` removed.
 That one is still equivalent at 3.4: the record then holds for one cycle

@@ -305,3 +305,12 @@ corner.
      - 0
      - 0
      - 7,658 (62.4%)
+   * - r33
+     - d34912b (release 3.4, clean checkout)
+     - make signoff from a clean clone with patience 3 and the edge slots of floor_burst: layout rebuilt with a DEF equal to r31's, own checks before and after the command passed with their bad inputs (hand mutants 16 of 16 killed), SIGNOFF PASS for bmrx_mend (30 passed, record 20 of 20); release 3.4 signed off
+     - +16.4
+     - 0
+     - +13.1 func and shift
+     - 0
+     - 0
+     - 7,658 (62.4%)
